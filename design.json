@@ -1,0 +1,34 @@
+{
+  "top": "prattle_mc",
+  "files": [
+    "rtl/pmc_pkg.sv",
+    "rtl/pmc_clock_gate.sv",
+    "rtl/pmc_sync.sv",
+    "rtl/pmc_reset_sync.sv",
+    "rtl/pmc_bank.sv",
+    "rtl/prattle_mc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "prattle_mc_tb",
+    "files": ["tb/models/fakeram7_64x256.sv", "tb/prattle_mc_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pmc_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "bench_bi_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,26 @@
+include = "signoff/prattle_mc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/prattle_mc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/prattle_mc/base/6_final.odb"
+gds = "build/flow/results/asap7/prattle_mc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
