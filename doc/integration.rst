@@ -1,0 +1,156 @@
+Prattle-MC integration notes
+============================
+
+Each Prattle-MC slice is a hard macro of the decode SoC, placed unrotated.
+The vector derivation block abuts it on the west and feeds its command
+port. Reconstruction abuts it on the east and takes its rows. The memory
+fabric, across the die, serves its AXI read master, and the SoC's
+configuration bus reaches its APB slave on the south edge. The SoC carries
+four slices at 8 filter columns, or six at 4, and they share nothing but
+the fabric, clocks, resets and supplies.
+
+The ports and their behaviour are specified in *Prattle-MC interface*. This
+note states what the neighbours and the SoC must do.
+
+Outline and edges
+-----------------
+
+The outline is a planned 232 x 155 um rectangle, to be fixed at RTL freeze.
+The north-east corner, 20% of the width by 25% of the height (about 46 x 39
+um), is a keep-out on every layer. It is reserved for the SoC's process and
+thermal monitor, which the SoC places, supplies and routes there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - edge
+     - ports
+     - neighbour
+   * - west
+     - ``m_axi_`` read data at the north, ``cmd_`` and the AXI address
+       channel at the south
+     - memory fabric and vector derivation block
+   * - east
+     - ``pred_``, below the keep-out
+     - reconstruction
+   * - south
+     - ``apb_``, ``scan_``, ``core_clk``, ``pclk``, ``core_rst_n``,
+       ``presetn``, with the clocks at the middle
+     - configuration bus, clock and reset distribution, test
+
+Signals of the slice use M1 to M7 and its power mesh uses M8 and M9. The
+SoC routes no signal over the slice outside the keep-out.
+
+Command source
+--------------
+
+The vector derivation block drives the command port on ``core_clk``. Its
+outputs arrive at the slice within 40% of the period (377 ps) and it
+samples ``cmd_ready`` with 60% of the period left. It keeps a command
+offered and stable until accepted, and it resets its slice-facing port with
+``core_rst_n``, so that a core reset drops the commands queued on both
+sides.
+
+It resolves each list's reference index to a decoded picture buffer slot
+(0 to 15) and sends resolved weights and offsets for every list and
+component. Default prediction is sent as the weight 1 << d and the offset 0.
+Before a slot is given a new picture, the SoC's control requests a cache
+flush through ``CONTROL.FLUSH``, because the cache knows a line only by its
+slot and position.
+
+Reconstruction
+--------------
+
+Reconstruction takes rows on ``core_clk`` with the same 40% budgets. It may
+hold ``pred_ready`` low for any time without loss. It resets its
+slice-facing port with ``core_rst_n``, so that a core reset drops a partly
+sent block on both sides.
+
+Memory fabric
+-------------
+
+The fabric serves an AXI4 read master that uses one ID, two-beat INCR
+bursts of 32-byte beats on 64-byte boundaries, and no lock, cache, protection,
+QoS or region attributes. It returns the data of one ID in request order.
+Its outputs arrive at the slice within 50% of the period, and it samples the
+slice's outputs with 50% left.
+
+The fabric is not reset with the slice. It answers every read that left the
+port, including those outstanding when ``core_rst_n`` is asserted, and the
+slice takes and discards them after its reset. An address that the slice
+offered but the fabric had not taken when ``core_rst_n`` is asserted is
+withdrawn, and the fabric must treat it as never issued. ``m_axi_rready`` is
+low during a core reset, so the fabric holds its beats until the reset
+ends. The SoC asserts ``core_rst_n`` and ``presetn`` together only when no
+read of the slice is outstanding, as at power-on, because that clears the
+slice's count of outstanding bursts.
+
+Reference pictures are stored as 16-bit little-endian containers with the
+12 live bits at [11:0], one plane per component. Each plane's base is 4 KiB
+aligned, and rows lie ``ROW_PITCH`` x 64 bytes apart. The slice reads whole
+32-sample line rows, so each row must be readable up to the width rounded
+up to 32 samples.
+
+Configuration bus
+-----------------
+
+The APB slave runs on ``pclk`` (100 MHz) with 50% of the period for the
+bus's outputs and 50% for the slave's. It follows APB3, inserts wait states
+of up to 8 ``pclk`` cycles and answers errors with ``apb_pslverr``. After a
+reset, software waits for ``STATUS.IDLE``, writes the configuration and sets
+``CONTROL.ENABLE``. Configuration writes are refused while the slice is
+enabled or busy.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (943 ps) and ``pclk`` (10 ns) enter at the middle of the south
+edge and are asynchronous to each other. The command source, reconstruction
+and the fabric's port toward the slice run on the same ``core_clk`` as the
+slice, from the SoC's balanced tree.
+
+``core_rst_n`` and ``presetn`` are active low and may be asserted
+asynchronously. The slice releases each through its own synchronizer. Each
+is held low for at least 3 ``pclk`` cycles with both clocks running. The
+same ``core_rst_n`` resets the slice-facing ports of the command source and
+of reconstruction.
+
+Power
+-----
+
+The slice's static drop limit of 2% per rail (14 mV at the 0.7 V typical
+supply) is judged from the bumps to the cells, with each cache bank counted
+at 3 mW. The SoC's own budget therefore covers only the package and the
+bumps. The drop holds only with this bump plan, which is a requirement on
+the SoC:
+
+* the bumps of each rail lie on a 50 um grid over the slice, VDD at (25 +
+  50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um from the
+  slice's south-west corner,
+* each bump connects to the slice's M9 straps of its rail over the whole of
+  its pad footprint, about 16 um square,
+* at least one bump of each rail lies over the bank block, in the north-west
+  of the slice,
+* bumps over the keep-out are the SoC's own.
+
+A different bump grid needs a new static analysis of the slice.
+
+Scan and modes
+--------------
+
+The slice has two modes. In ``func``, ``scan_en`` is held at 0. In
+``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz, with 40% of the
+period as the budget on every port. The design is fully scanned on 16 chains
+from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 holds only ``pclk``
+flip-flops and chains 0 to 14 only ``core_clk`` flip-flops, so the tester
+may pulse the two clocks together. The chain lengths are delivered with the
+netlist. The resets are held high during shift.
+
+Hand-off
+--------
+
+The slice is delivered as GDS, LEF, the netlist, SPEF, Liberty timing models
+at SS, TT and FF, and the constraints of each mode. The power ratios and the
+share of gated flip-flops are delivered with the testbench runs that
+produced them.

@@ -1,0 +1,659 @@
+Prattle-MC interface
+====================
+
+Prattle-MC is driven by a command source on the west, returns predicted rows
+to reconstruction on the east, reads reference pictures through an AXI4 read
+master and is configured over APB. The command, prediction and AXI ports are
+synchronous to the rising edge of ``core_clk``, and the APB ports to the
+rising edge of ``pclk``. On every valid and ready pair a transfer takes
+place at a rising edge at which both are high. Once valid is high it stays
+high, with its data stable, until the transfer, except at a core reset.
+
+The arithmetic, cache and timing behind these ports are given in
+*Prattle-MC specification*.
+
+Ports
+-----
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 943 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, released through a
+       synchronizer
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 10 ns, asynchronous to ``core_clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously, released through a
+       synchronizer
+
+.. list-table:: Command port
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a command is offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - the slice accepts a command, from a flip-flop
+   * - ``cmd_x``
+     - in
+     - 13
+     - left column of the block, in samples
+   * - ``cmd_y``
+     - in
+     - 13
+     - top row of the block, in samples
+   * - ``cmd_width_m1``
+     - in
+     - 4
+     - block width / 4 - 1
+   * - ``cmd_height_m1``
+     - in
+     - 4
+     - block height / 4 - 1
+   * - ``cmd_bi``
+     - in
+     - 1
+     - 1 for bi-prediction, 0 for uni-prediction from the list-0 fields
+   * - ``cmd_ref_slot``
+     - in
+     - 8
+     - reference slot of each list
+   * - ``cmd_mv``
+     - in
+     - 64
+     - motion vector of each list, quarter samples
+   * - ``cmd_log2_denom``
+     - in
+     - 6
+     - weight denominators
+   * - ``cmd_weight``
+     - in
+     - 54
+     - weight of each list and component
+   * - ``cmd_offset``
+     - in
+     - 72
+     - offset of each list and component
+
+.. list-table:: Prediction output
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``pred_valid``
+     - out
+     - 1
+     - a row is offered, from a flip-flop
+   * - ``pred_ready``
+     - in
+     - 1
+     - reconstruction takes the row
+   * - ``pred_data``
+     - out
+     - 12 x ``COLUMNS``
+     - the samples of the row, 96 bits at 8 columns
+   * - ``pred_last``
+     - out
+     - 1
+     - the row is the last of its block
+
+.. list-table:: AXI4 read master
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``m_axi_arvalid``
+     - out
+     - 1
+     - a burst address is offered
+   * - ``m_axi_arready``
+     - in
+     - 1
+     - the fabric takes the address
+   * - ``m_axi_araddr``
+     - out
+     - 40
+     - byte address of the burst, 64-byte aligned
+   * - ``m_axi_rvalid``
+     - in
+     - 1
+     - a read beat is offered
+   * - ``m_axi_rready``
+     - out
+     - 1
+     - high outside core reset
+   * - ``m_axi_rdata``
+     - in
+     - 256
+     - the beat, 16 samples in 16-bit containers
+   * - ``m_axi_rresp``
+     - in
+     - 2
+     - response of the beat, 0 (OKAY) or an error
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     - last beat of a burst, high on the second beat
+
+.. list-table:: APB slave
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - the slice is selected
+   * - ``apb_penable``
+     - in
+     - 1
+     - access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, 0 on an error
+   * - ``apb_pready``
+     - out
+     - 1
+     - the access ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - the access ends with an error and has had no effect
+
+.. list-table:: Scan
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and test enable of every clock gate, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs, chain 15 on ``pclk``, the rest on ``core_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs
+
+Commands
+--------
+
+One command describes one prediction block. It is accepted at an edge at
+which ``cmd_valid`` and ``cmd_ready`` are both high, and the fields are
+sampled at that edge.
+
+.. list-table:: Command fields
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - field
+     - bits
+     - meaning
+   * - block position
+     - ``cmd_x``, ``cmd_y``
+     - unsigned, 0 to 8191, the same for every component
+   * - block size
+     - ``cmd_width_m1``, ``cmd_height_m1``
+     - W = 4 (``cmd_width_m1`` + 1), H likewise, each from 4 to 64
+   * - list-0 slot
+     - ``cmd_ref_slot[3:0]``
+     - decoded picture buffer entry 0 to 15
+   * - list-1 slot
+     - ``cmd_ref_slot[7:4]``
+     - the same for list 1
+   * - list-0 vector
+     - ``cmd_mv[15:0]``, ``cmd_mv[31:16]``
+     - x and y, signed, quarter samples
+   * - list-1 vector
+     - ``cmd_mv[47:32]``, ``cmd_mv[63:48]``
+     - x and y, signed, quarter samples
+   * - denominators
+     - ``cmd_log2_denom[2:0]``, ``cmd_log2_denom[5:3]``
+     - luma (component 0) and chroma (components 1 and 2), 0 to 7
+   * - weight of list L, component C
+     - ``cmd_weight[(3L + C) * 9 +: 9]``
+     - signed
+   * - offset of list L, component C
+     - ``cmd_offset[(3L + C) * 12 +: 12]``
+     - signed, high-precision, in units of the 12-bit sample
+
+A uni-predicted command uses the list-0 fields, and its list-1 fields are
+ignored. Default prediction is sent as the weight 1 << d and the offset 0
+for the denominator d of each component. The slot selects one of the 16
+base addresses and forms part of the cache tag, so both lists share one
+table.
+
+Output
+------
+
+Each row carries ``COLUMNS`` samples. Sample j, column x_tile + j of its
+tile, is ``pred_data[12 j +: 12]``, unsigned. In a 4-wide tile at 8 columns
+samples 4 to 7 are 0.
+
+Blocks leave in the order of their commands, and the rows of two blocks
+never interleave. Within a block the rows leave tile by tile in raster
+order, then component 0, 1 and 2, then row from top to bottom. A block of W
+x H samples gives 3 x H x ceil(W / ``COLUMNS``) rows. ``pred_last`` is high
+on the last row of component 2 in the last tile and low on every other row.
+
+``pred_valid`` stays high with the row stable until ``pred_ready`` takes it.
+
+AXI read master
+---------------
+
+.. list-table:: Fixed fields, not ports
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - field
+     - value
+     - meaning
+   * - ARID
+     - 0
+     - one ID, so data returns in request order
+   * - ARLEN
+     - 1
+     - two beats
+   * - ARSIZE
+     - 5
+     - 32 bytes per beat
+   * - ARBURST
+     - 1
+     - INCR
+   * - ARLOCK, ARCACHE, ARPROT, ARQOS, ARREGION
+     - 0
+     -
+
+A missing cache line is read as 12 bursts, one for each component c (0 to
+2) and line row r (0 to 3). Each burst carries one 64-byte line row of one
+component, the first beat holding columns 0 to 15 of the line and the
+second columns 16 to 31. Sample i of a beat is ``m_axi_rdata[16 i +: 12]``,
+and the upper four bits of each container are ignored. The address of the
+burst for the line at (slot, line_x, line_y) is::
+
+    (REF_BASE[slot] << 12) + c * (PLANE_PITCH << 12)
+        + (4 * line_y + r) * (ROW_PITCH << 6) + 64 * line_x
+
+taken modulo 2^40. A burst never crosses a 64-byte boundary, and so never a
+4 KiB one.
+
+The 12 bursts of a line are offered one after another, component 0 rows 0
+to 3 first, then component 1 and component 2. The order between lines is
+free, and a testbench must identify each line by its addresses. A line that is held or
+being filled is never requested again, so two windows that share a line
+cause one fill. At most ``BURSTS`` bursts are outstanding, ``BURSTS`` being
+set in ``pmc_pkg``. An address, once offered, stays offered and stable
+until ``m_axi_arready`` takes it, except that a core reset withdraws it.
+
+``m_axi_rready`` is high outside core reset, so the slice never stalls the
+read data channel. A burst ends at the beat with ``m_axi_rlast``, which
+the fabric raises on the second beat as ARLEN requires. Any ``m_axi_rresp`` other than 0 is an error. The line of
+an errored beat serves the passes that were waiting for it, is invalidated
+when released and sets ``STATUS.FILL_ERROR``.
+
+Registers
+---------
+
+The APB slave follows the APB3 protocol. Every access crosses into the core
+domain and back, so ``apb_pready`` comes some cycles after the access phase
+begins, never more than 8 ``pclk`` cycles later. A testbench must not
+depend on the exact count. A write has taken effect in the core domain when
+its access ends. The slice decodes ``apb_paddr[11:2]``.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 16 26 14 44
+
+   * - offset
+     - name
+     - access
+     - purpose
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - enable and flush
+   * - 0x004
+     - ``STATUS``
+     - RO, bit 3 W1C
+     - state and sticky error
+   * - 0x008
+     - ``PICTURE_SIZE``
+     - RW*
+     - picture width and height
+   * - 0x00C
+     - ``ROW_PITCH``
+     - RW*
+     - distance between rows
+   * - 0x010
+     - ``PLANE_PITCH``
+     - RW*
+     - distance between component planes
+   * - 0x014
+     - ``MISS_STALL_CYCLES``
+     - RO
+     - cycles in which issue waited for a line
+   * - 0x040 + 4n
+     - ``REF_BASE[n]``, n = 0 to 15
+     - RW*
+     - base address of slot n
+
+A write to an RW* register is accepted only while ``STATUS.ENABLE`` is 0
+and ``STATUS.IDLE`` is 1. Otherwise it ends with ``apb_pslverr`` and has no
+effect. A write to ``MISS_STALL_CYCLES`` ends with ``apb_pslverr`` and has
+no effect. An access to any other offset ends with ``apb_pslverr``, has no
+effect and reads 0. Reads of mapped registers always succeed outside core
+reset. Bits not listed below read 0 and ignore writes. Every reset value
+below is that after a core reset.
+
+.. list-table:: CONTROL, 0x000
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0
+     - ``ENABLE``
+     - RW
+     - 0
+     - 1 lets ``cmd_ready`` rise. Clearing it lowers ``cmd_ready``, and the
+       commands already accepted run to the end.
+   * - 1
+     - ``FLUSH``
+     - W1S
+     - 0
+     - Writing 1 requests a flush. It reads 1 until the flush is applied.
+       Writing 0 has no effect.
+
+.. list-table:: STATUS, 0x004
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0
+     - ``ENABLE``
+     - RO
+     - 0
+     - copy of ``CONTROL.ENABLE``
+   * - 1
+     - ``FLUSH_PENDING``
+     - RO
+     - 0
+     - a flush is requested and not yet applied
+   * - 2
+     - ``IDLE``
+     - RO
+     - see text
+     - no accepted command is unfinished, the pipeline and output buffer are
+       empty and no burst is outstanding
+   * - 3
+     - ``FILL_ERROR``
+     - W1C
+     - 0
+     - a beat has returned an error since the bit was last cleared
+   * - 4
+     - ``DRAINING``
+     - RO
+     - 0
+     - ``ENABLE`` is 0 and ``IDLE`` is 0
+
+A command is finished when its last row has been taken at the ``pred_``
+port. ``IDLE`` counts the bursts left from before a core reset, so it reads
+1 after a reset only once they have returned. At power-on it reads 1. When
+a fill error and a write that clears ``FILL_ERROR`` come at the same edge,
+the bit stays set.
+
+.. list-table:: PICTURE_SIZE, 0x008
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 12:0
+     - ``WIDTH_M1``
+     - RW*
+     - 0
+     - picture width - 1, in samples
+   * - 28:16
+     - ``HEIGHT_M1``
+     - RW*
+     - 0
+     - picture height - 1, in samples
+
+.. list-table:: ROW_PITCH, 0x00C
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 9:0
+     - ``ROW_PITCH``
+     - RW*
+     - 0
+     - distance between rows of a plane, in 64-byte units
+
+.. list-table:: PLANE_PITCH, 0x010
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 27:0
+     - ``PLANE_PITCH``
+     - RW*
+     - 0
+     - distance between the planes of components, address bits 39:12
+
+.. list-table:: MISS_STALL_CYCLES, 0x014
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 31:0
+     - ``COUNT``
+     - RO
+     - 0
+     - cycles in which issue waited for a line that was not present,
+       saturating at 0xFFFFFFFF
+
+.. list-table:: REF_BASE[n], 0x040 + 4n
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 27:0
+     - ``BASE``
+     - RW*
+     - 0
+     - address bits 39:12 of plane 0 of slot n
+
+Software keeps these rules, which the slice does not check. The picture
+width and height are multiples of 8, as in every HEVC stream. ``ROW_PITCH``
+is at least the width divided by 32, rounded up, because the slice reads
+whole 32-sample line rows. ``PLANE_PITCH`` covers ``ROW_PITCH`` x 64 x
+height bytes. The cache is not invalidated by a register write, so a flush
+is requested whenever the samples behind a slot may have changed, including
+after a write to any RW* register.
+
+The usual sequence after a reset is to wait for ``STATUS.IDLE``, write the
+RW* registers, and then write ``CONTROL.ENABLE`` = 1.
+
+Where requests meet
+-------------------
+
+.. list-table:: Port state during a reset
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - port
+     - ``core_rst_n`` low
+     - ``presetn`` low
+   * - ``cmd_ready``
+     - 0
+     - unchanged
+   * - ``pred_valid``
+     - 0
+     - unchanged
+   * - ``m_axi_arvalid``
+     - 0
+     - unchanged
+   * - ``m_axi_rready``
+     - 0
+     - unchanged
+   * - ``apb_pready``, ``apb_pslverr``
+     - every access ends with both high and has no effect
+     - 0
+   * - ``apb_prdata``
+     - 0
+     - 0
+
+Each reset is held low for at least 3 ``pclk`` cycles with both clocks
+running. The outputs above take their reset values at the first edge of
+their own clock after the reset port falls, and leave them within three
+edges after it rises.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - fill beat and row read on one bank
+     - A beat taken at edge e is written to its bank at edge e + 2. A row
+       that would read that bank at edge e + 2 reads it one edge later.
+       Both complete, and only the timing of the output rows changes.
+   * - flush request and accepted commands
+     - ``cmd_ready`` is low by the time the write ends. Every command
+       accepted before that is predicted from the cache as it was. The
+       flush is applied once those commands have finished and no burst is
+       outstanding, then ``FLUSH_PENDING`` clears and ``cmd_ready`` rises
+       again if ``ENABLE`` is 1. The next command fetches every line anew.
+   * - flush request and outstanding fills
+     - The flush waits for every outstanding burst to return, and the
+       returning beats are written before the lines are invalidated.
+   * - ``ENABLE`` cleared and accepted commands
+     - ``cmd_ready`` is low by the time the write ends. The accepted
+       commands run to the end with their fills, and ``DRAINING`` reads 1
+       until they have.
+   * - ``ENABLE`` set while a flush is pending
+     - ``cmd_ready`` stays low until the flush is applied.
+   * - RW* write while ``ENABLE`` is 1 or ``IDLE`` is 0
+     - The access ends with ``apb_pslverr`` and the register keeps its
+       value. A read of the same register succeeds.
+   * - APB access during a core reset
+     - The access ends at once with ``apb_pslverr``, reads 0 and has no
+       effect. This also holds for an access that begins within 3 ``pclk``
+       cycles after ``core_rst_n`` rises, since the APB side learns of the
+       release through a synchronizer.
+   * - core reset in mid-access
+     - The access ends either normally or with ``apb_pslverr``, within 3
+       ``pclk`` cycles of ``core_rst_n`` falling. In both cases every
+       register holds its reset value after the reset. An access that
+       begins in those 3 cycles waits and then ends with ``apb_pslverr``.
+   * - APB reset in mid-access
+     - The write takes effect whole or not at all, and a read returns
+       nothing. The core runs on.
+   * - APB access in the first cycle after ``presetn`` rises
+     - The access waits with ``apb_pready`` low until the slave leaves
+       reset, then completes normally.
+   * - core reset in mid-traffic
+     - Queued commands and a partly sent block are dropped. Once released,
+       ``cmd_ready`` stays low until ``ENABLE`` is written 1, and
+       ``pred_valid`` stays low until a new block has rows.
+   * - core reset with bursts outstanding
+     - An address offered but not taken is withdrawn. An address taken at
+       the edge at which the reset is seen is outstanding. After the reset
+       every beat of those bursts is taken and discarded, its response
+       ignored, and no address is offered until all have returned.
+   * - command offered in the first cycle after a core reset
+     - It is not accepted, because ``ENABLE`` is 0.
+   * - beat offered in the first cycle after a core reset
+     - It is taken. It is discarded if a burst from before the reset is
+       outstanding.
+   * - both resets together
+     - Everything is cleared, the count of outstanding bursts included. The
+       fabric must then have no read of the slice outstanding, as at
+       power-on.
+   * - error response
+     - The beat is written and the waiting passes use it. The line is
+       invalidated when released, ``FILL_ERROR`` is set and the rows of the
+       block keep their number, order and ``pred_last``.
+   * - back-pressure on ``pred_ready``
+     - The offered row stays stable. Issue stops once the output buffer has
+       no free entry beyond the rows in flight, and no row is lost or
+       reordered. Fills and command acceptance go on.
