@@ -6,29 +6,82 @@
     "rtl/pmc_sync.sv",
     "rtl/pmc_reset_sync.sv",
     "rtl/pmc_bank.sv",
+    "rtl/pmc_apb.sv",
+    "rtl/pmc_config.sv",
+    "rtl/pmc_cmd_queue.sv",
+    "rtl/pmc_sequencer.sv",
+    "rtl/pmc_address.sv",
+    "rtl/pmc_ref_cache.sv",
+    "rtl/pmc_axi_read.sv",
+    "rtl/pmc_aligner.sv",
+    "rtl/pmc_hfilter_column.sv",
+    "rtl/pmc_hfilter.sv",
+    "rtl/pmc_vfilter_column.sv",
+    "rtl/pmc_vfilter.sv",
+    "rtl/pmc_weighted_lane.sv",
+    "rtl/pmc_weighted.sv",
+    "rtl/pmc_output.sv",
     "rtl/prattle_mc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prattle_mc_tb",
-    "files": ["tb/models/fakeram7_64x256.sv", "tb/prattle_mc_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/models/fakeram7_64x256.sv",
+      "tb/prattle_mc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pmc_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_bi_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bi_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

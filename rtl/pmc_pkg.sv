@@ -23,4 +23,14 @@ package pmc_pkg;
 
   localparam int OUTPUT_BITS = COLUMNS * SAMPLE_BITS;
 
+  // output rows in flight from stage I to the buffer, plus 2
+  localparam int OUTPUT_DEPTH = 12;
+
+  // list-0 products held in each lane, one for each component and tile row
+  localparam int HOLD_ENTRIES = COMPONENTS * 8;
+
+  // bursts in flight on the read channel, a power of two
+  localparam int BURST_POINTER_BITS = 4;
+  localparam int BURSTS = 1 << BURST_POINTER_BITS;
+
 endpackage
