@@ -61,7 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=uni_stream",
+      "+test=latency",
+      "+test=idle",
+      "+test=half_load",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=axi_faults",
+      "+test=flush_disable",
+      "+test=apb",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
