@@ -1,7 +1,7 @@
 package pmc_pkg;
 
-  // filter columns, planned 8, accepted 4 or 8
-  localparam int COLUMNS = 8;
+  // filter columns, 4 or 8
+  localparam int COLUMNS = 4;
 
   localparam int TAPS = 8;
   localparam int WINDOW = COLUMNS + TAPS - 1;

@@ -132,6 +132,27 @@ module prattle_mc
     .*
   );
 
+  // fills and bank reads
+  logic                    fetch_valid;
+  logic                    fetch_ready;
+  logic [3:0]              fetch_line;
+  logic [TAG_BITS-1:0]     fetch_tag;
+  logic                    burst_valid;
+  logic                    burst_ready;
+  logic [ADDRESS_BITS-1:0] burst_address;
+  logic [3:0]              burst_line;
+  logic [1:0]              burst_component;
+  logic [1:0]              burst_row;
+  logic                    beat_valid;
+  logic [2:0]              beat_bank;
+  logic [3:0]              beat_line;
+  logic [1:0]              beat_row;
+  logic                    beat_error;
+  logic                    beat_line_done;
+  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] beat_data;
+
+  logic [BANKS*WORD_SAMPLES*SAMPLE_BITS-1:0] bank_rdata;
+
   // command queue and address generation
   logic        head_valid;
   logic        head_pop;
@@ -226,26 +247,6 @@ module prattle_mc
   );
 
   // reference cache and read master
-  logic                    fetch_valid;
-  logic                    fetch_ready;
-  logic [3:0]              fetch_line;
-  logic [TAG_BITS-1:0]     fetch_tag;
-  logic                    burst_valid;
-  logic                    burst_ready;
-  logic [ADDRESS_BITS-1:0] burst_address;
-  logic [3:0]              burst_line;
-  logic [1:0]              burst_component;
-  logic [1:0]              burst_row;
-  logic                    beat_valid;
-  logic [2:0]              beat_bank;
-  logic [3:0]              beat_line;
-  logic [1:0]              beat_row;
-  logic                    beat_error;
-  logic                    beat_line_done;
-  logic [WORD_SAMPLES*SAMPLE_BITS-1:0] beat_data;
-
-  logic [BANKS*WORD_SAMPLES*SAMPLE_BITS-1:0] bank_rdata;
-
   pmc_ref_cache u_ref_cache (
     .clk   (core_clk),
     .reset (core_reset),

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on a committed
+state of the repository. Slack figures are at the SS corner in the
+functional mode unless the record says otherwise. A dash means that the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - 53e3a6c
+     - synthesis at 8 and 4 columns
+     - -83 (8 columns), unplaced
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 10,747 (8), 6,671 (4)
+     - `r01 column count <r01_column_count.rst>`_
