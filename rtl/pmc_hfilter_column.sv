@@ -16,32 +16,33 @@ module pmc_hfilter_column
   output logic signed [INTER_BITS-1:0]   h_off_h2
 );
 
-  // modes: luma quarter 1 to 3, chroma quarter 1 to 3, full sample
-  localparam int MODES = 7;
-  localparam int FULL_MODE = 6;
+  // luma and chroma quarters 1 and 2, then the full-sample copy. quarter 3
+  // runs the quarter 1 filter on the reversed window.
+  localparam int MODES = 5;
+  localparam int CHROMA_MODE = 2;
+  localparam int FULL_MODE = 4;
   localparam int WIDTH = 20;
 
-  localparam int LUMA [3][TAPS] = '{
+  // ITU-T H.265 section 8.5.3.3.3, luma and chroma sample interpolation
+  localparam int LUMA [2][TAPS] = '{
     '{-1, 4, -10, 58, 17, -5, 1, 0},
-    '{-1, 4, -11, 40, 40, -11, 4, -1},
-    '{0, 1, -5, 17, 58, -10, 4, -1}
+    '{-1, 4, -11, 40, 40, -11, 4, -1}
   };
 
-  localparam int CHROMA [3][4] = '{
+  localparam int CHROMA [2][4] = '{
     '{-4, 54, 16, -2},
-    '{-4, 36, 36, -4},
-    '{-2, 16, 54, -4}
+    '{-4, 36, 36, -4}
   };
 
   // the copy of the full-sample position enters the tree as tap 3 times 64
   function automatic int coefficient(int mode, int tap);
     int value;
     value = 0;
-    if (mode < 3) begin
+    if (mode < CHROMA_MODE) begin
       value = LUMA[mode][tap];
     end else if (mode < FULL_MODE) begin
       if (tap >= 2 && tap < 6) begin
-        value = CHROMA[mode-3][tap-2];
+        value = CHROMA[mode-CHROMA_MODE][tap-2];
       end
     end else if (tap == 3) begin
       value = 64;
@@ -49,7 +50,8 @@ module pmc_hfilter_column
     return value;
   endfunction
 
-  // signed digits of a coefficient, lowest first
+  // signed digits of a coefficient, highest first, so that the digits
+  // sharing a row have close weights
   function automatic int digit_count(int value);
     int remainder;
     int count;
@@ -74,7 +76,7 @@ module pmc_hfilter_column
     int count;
     int shift;
     remainder = value;
-    count = 0;
+    count = digit_count(value) - 1;
     shift = 0;
     for (int position = 0; position < 10; position++) begin
       if (remainder[0]) begin
@@ -86,7 +88,7 @@ module pmc_hfilter_column
         if (count == index) begin
           shift = position;
         end
-        count = count + 1;
+        count = count - 1;
       end
       remainder = remainder >>> 1;
     end
@@ -98,7 +100,7 @@ module pmc_hfilter_column
     int count;
     bit negative;
     remainder = value;
-    count = 0;
+    count = digit_count(value) - 1;
     negative = 1'b0;
     for (int position = 0; position < 10; position++) begin
       if (remainder[0]) begin
@@ -110,7 +112,7 @@ module pmc_hfilter_column
         end else begin
           remainder = remainder - 1;
         end
-        count = count + 1;
+        count = count - 1;
       end
       remainder = remainder >>> 1;
     end
@@ -146,17 +148,19 @@ module pmc_hfilter_column
     return base;
   endfunction
 
-  function automatic int negative_digits(int mode);
-    int count;
-    count = 0;
+  // rows hold samples or inverted samples and never a sign. each negative
+  // digit leaves -(4095 << shift) here, beside the offset of -8192 << 4.
+  function automatic int mode_constant(int mode);
+    int constant;
+    constant = -(8192 << 4);
     for (int t = 0; t < TAPS; t++) begin
       for (int d = 0; d < digit_count(coefficient(mode, t)); d++) begin
         if (digit_negative(coefficient(mode, t), d)) begin
-          count = count + 1;
+          constant = constant - (((1 << SAMPLE_BITS) - 1) << digit_shift(coefficient(mode, t), d));
         end
       end
     end
-    return count;
+    return constant;
   endfunction
 
   function automatic int tree_rows(int rows, int level);
@@ -188,26 +192,36 @@ module pmc_hfilter_column
 
   // mode and isolation for stage h1, one stage ahead
   logic [MODES-1:0]  mode_next;
-  logic [TAPS-1:0]   isolate_next;
+  logic              reverse_next;
+  logic [TAPS-1:0]   forward_next;
+  logic [TAPS-1:0]   backward_next;
   logic              pass_clk;
   logic [MODES-1:0]  mode_l;
-  logic [TAPS-1:0]   isolate_l;
+  logic [TAPS-1:0]   forward_l;
+  logic [TAPS-1:0]   backward_l;
 
   always_comb begin
     mode_next = '0;
+    reverse_next = 1'b0;
     if (lane_active_m) begin
       if (x_frac_m == 2'd0) begin
         mode_next[FULL_MODE] = 1'b1;
-      end else if (component_m == 2'd0) begin
-        mode_next[3'(x_frac_m) - 3'd1] = 1'b1;
       end else begin
-        mode_next[3'(x_frac_m) + 3'd2] = 1'b1;
+        reverse_next = x_frac_m == 2'd3;
+        if (component_m == 2'd0) begin
+          mode_next[0] = x_frac_m != 2'd2;
+          mode_next[1] = x_frac_m == 2'd2;
+        end else begin
+          mode_next[CHROMA_MODE] = x_frac_m != 2'd2;
+          mode_next[CHROMA_MODE + 1] = x_frac_m == 2'd2;
+        end
       end
     end
   end
 
   for (genvar t = 0; t < TAPS; t++) begin : g_isolate
-    assign isolate_next[t] = |(mode_next & tap_modes(t));
+    assign forward_next[t] = |(mode_next & tap_modes(t)) & ~reverse_next;
+    assign backward_next[t] = |(mode_next & tap_modes(t)) & reverse_next;
   end
 
   pmc_clock_gate u_gate_pass (
@@ -219,15 +233,16 @@ module pmc_hfilter_column
 
   always_ff @(posedge pass_clk) begin
     mode_l <= mode_next;
-    isolate_l <= isolate_next;
+    forward_l <= forward_next;
+    backward_l <= backward_next;
   end
 
-  // operand isolation
+  // operand isolation and window order
   logic [SAMPLE_BITS-1:0] operand [TAPS];
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      operand[t] = samples_l[t*SAMPLE_BITS +: SAMPLE_BITS] & {SAMPLE_BITS{isolate_l[t]}};
+      operand[t] = (samples_l[t*SAMPLE_BITS +: SAMPLE_BITS] & {SAMPLE_BITS{forward_l[t]}}) | (samples_l[(TAPS-1-t)*SAMPLE_BITS +: SAMPLE_BITS] & {SAMPLE_BITS{backward_l[t]}});
     end
   end
 
@@ -237,43 +252,44 @@ module pmc_hfilter_column
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
     for (genvar d = 0; d < tap_rows(t); d++) begin : g_digit
       logic [MODES-1:0][WIDTH-1:0]  option;
-      logic [MODES-1:0]             sign;
-      logic [WIDTH-1:0]             magnitude;
 
       for (genvar m = 0; m < MODES; m++) begin : g_mode
         localparam int VALUE = coefficient(m, t);
 
         if (d < digit_count(VALUE)) begin : g_used
-          assign option[m] = (WIDTH'(operand[t]) << digit_shift(VALUE, d)) & {WIDTH{mode_l[m]}};
-          assign sign[m] = digit_negative(VALUE, d) & mode_l[m];
+          logic [SAMPLE_BITS-1:0] coded;
+
+          assign coded = operand[t] ^ {SAMPLE_BITS{digit_negative(VALUE, d)}};
+          assign option[m] = (WIDTH'(coded) << digit_shift(VALUE, d)) & {WIDTH{mode_l[m]}};
         end else begin : g_unused
           assign option[m] = '0;
-          assign sign[m] = 1'b0;
         end
       end
+
+      logic [WIDTH-1:0] row;
 
       always_comb begin
-        magnitude = '0;
+        row = '0;
         for (int m = 0; m < MODES; m++) begin
-          magnitude |= option[m];
+          row |= option[m];
         end
       end
 
-      assign rows[row_base(t) + d] = magnitude ^ {WIDTH{|sign}};
+      assign rows[row_base(t) + d] = row;
     end
   end
 
-  // -8192 << 4, plus the carry-in of each inverted row
-  logic [MODES-1:0][WIDTH-1:0] correction;
+  // offset and digit constants
+  logic [MODES-1:0][WIDTH-1:0] constant;
 
-  for (genvar m = 0; m < MODES; m++) begin : g_correction
-    assign correction[m] = WIDTH'(negative_digits(m)) & {WIDTH{mode_l[m]}};
+  for (genvar m = 0; m < MODES; m++) begin : g_constant
+    assign constant[m] = WIDTH'(mode_constant(m)) & {WIDTH{mode_l[m]}};
   end
 
   always_comb begin
-    rows[TAP_ROWS] = WIDTH'(-(8192 << 4));
+    rows[TAP_ROWS] = '0;
     for (int m = 0; m < MODES; m++) begin
-      rows[TAP_ROWS] |= correction[m];
+      rows[TAP_ROWS] |= constant[m];
     end
   end
 

@@ -130,20 +130,25 @@ module pmc_output
   end
 
   // output register
-  logic head_clk;
+  // clear pred_last in reset to keep every control output known before the first row
+  logic                 head_clk;
+  logic [ROW_BITS-1:0]  head_next;
+
+  assign head_next = take_buffer ? entries[read_pointer] : incoming;
 
   pmc_clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (take_buffer | take_incoming),
+    .enable      (take_buffer | take_incoming | reset),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (take_buffer) begin
-      {pred_last, pred_data} <= entries[read_pointer];
+    pred_data <= head_next[OUTPUT_BITS-1:0];
+    if (reset) begin
+      pred_last <= 1'b0;
     end else begin
-      {pred_last, pred_data} <= incoming;
+      pred_last <= head_next[OUTPUT_BITS];
     end
   end
 

@@ -18,35 +18,36 @@ module pmc_vfilter_column
   output logic signed [INTER_BITS-1:0]   v_off_v2
 );
 
-  // modes: luma quarter 1 to 3, chroma quarter 1 to 3, luma and chroma full sample
-  localparam int MODES = 8;
-  localparam int LUMA_FULL = 6;
-  localparam int CHROMA_FULL = 7;
+  // luma and chroma quarters 1 and 2, then the two full-sample copies.
+  // quarter 3 runs the quarter 1 filter on the reversed taps.
+  localparam int MODES = 6;
+  localparam int CHROMA_MODE = 2;
+  localparam int LUMA_FULL = 4;
+  localparam int CHROMA_FULL = 5;
   localparam int WIDTH = 22;
   localparam int HISTORY = TAPS - 1;
 
-  localparam int LUMA [3][TAPS] = '{
+  // ITU-T H.265 section 8.5.3.3.3, luma and chroma sample interpolation
+  localparam int LUMA [2][TAPS] = '{
     '{-1, 4, -10, 58, 17, -5, 1, 0},
-    '{-1, 4, -11, 40, 40, -11, 4, -1},
-    '{0, 1, -5, 17, 58, -10, 4, -1}
+    '{-1, 4, -11, 40, 40, -11, 4, -1}
   };
 
-  localparam int CHROMA [3][4] = '{
+  localparam int CHROMA [2][4] = '{
     '{-4, 54, 16, -2},
-    '{-4, 36, 36, -4},
-    '{-2, 16, 54, -4}
+    '{-4, 36, 36, -4}
   };
 
-  // tap 7 is the newest row; the 4-tap filter uses taps 4 to 7, and a
-  // full-sample pass copies tap 3 or tap 5 as that tap times 64
+  // tap 7 is the newest row and the 4-tap filter uses taps 4 to 7. a
+  // full-sample pass copies tap 3 or tap 5 as that tap times 64.
   function automatic int coefficient(int mode, int tap);
     int value;
     value = 0;
-    if (mode < 3) begin
+    if (mode < CHROMA_MODE) begin
       value = LUMA[mode][tap];
     end else if (mode < LUMA_FULL) begin
       if (tap >= 4) begin
-        value = CHROMA[mode-3][tap-4];
+        value = CHROMA[mode-CHROMA_MODE][tap-4];
       end
     end else if (mode == LUMA_FULL && tap == 3) begin
       value = 64;
@@ -56,7 +57,8 @@ module pmc_vfilter_column
     return value;
   endfunction
 
-  // signed digits of a coefficient, lowest first
+  // signed digits of a coefficient, highest first, so that the digits
+  // sharing a row have close weights
   function automatic int digit_count(int value);
     int remainder;
     int count;
@@ -81,7 +83,7 @@ module pmc_vfilter_column
     int count;
     int shift;
     remainder = value;
-    count = 0;
+    count = digit_count(value) - 1;
     shift = 0;
     for (int position = 0; position < 10; position++) begin
       if (remainder[0]) begin
@@ -93,7 +95,7 @@ module pmc_vfilter_column
         if (count == index) begin
           shift = position;
         end
-        count = count + 1;
+        count = count - 1;
       end
       remainder = remainder >>> 1;
     end
@@ -105,7 +107,7 @@ module pmc_vfilter_column
     int count;
     bit negative;
     remainder = value;
-    count = 0;
+    count = digit_count(value) - 1;
     negative = 1'b0;
     for (int position = 0; position < 10; position++) begin
       if (remainder[0]) begin
@@ -117,7 +119,7 @@ module pmc_vfilter_column
         end else begin
           remainder = remainder - 1;
         end
-        count = count + 1;
+        count = count - 1;
       end
       remainder = remainder >>> 1;
     end
@@ -153,17 +155,21 @@ module pmc_vfilter_column
     return base;
   endfunction
 
-  function automatic int negative_digits(int mode);
-    int count;
-    count = 0;
+  // rows hold offset-binary samples. each digit leaves -(32768 << shift)
+  // here, or -(32767 << shift) when it is negative.
+  function automatic int mode_constant(int mode);
+    int constant;
+    constant = 0;
     for (int t = 0; t < TAPS; t++) begin
       for (int d = 0; d < digit_count(coefficient(mode, t)); d++) begin
         if (digit_negative(coefficient(mode, t), d)) begin
-          count = count + 1;
+          constant = constant - (32767 << digit_shift(coefficient(mode, t), d));
+        end else begin
+          constant = constant - (32768 << digit_shift(coefficient(mode, t), d));
         end
       end
     end
-    return count;
+    return constant;
   endfunction
 
   function automatic int tree_rows(int rows, int level);
@@ -195,13 +201,18 @@ module pmc_vfilter_column
 
   // mode and isolation for stage v1, one stage ahead
   logic [MODES-1:0]  mode_next;
-  logic [TAPS-1:0]   isolate_next;
+  logic              reverse_next;
+  logic [TAPS-1:0]   forward_next;
+  logic [TAPS-1:0]   backward_next;
   logic              pass_clk;
   logic [MODES-1:0]  mode_h2;
-  logic [TAPS-1:0]   isolate_h2;
+  logic [TAPS-1:0]   forward_h2;
+  logic [TAPS-1:0]   luma_backward_h2;
+  logic [TAPS-1:0]   chroma_backward_h2;
 
   always_comb begin
     mode_next = '0;
+    reverse_next = 1'b0;
     if (lane_active_h1) begin
       if (y_frac_h1 == 2'd0) begin
         if (component_h1 == 2'd0) begin
@@ -209,16 +220,22 @@ module pmc_vfilter_column
         end else begin
           mode_next[CHROMA_FULL] = 1'b1;
         end
-      end else if (component_h1 == 2'd0) begin
-        mode_next[3'(y_frac_h1) - 3'd1] = 1'b1;
       end else begin
-        mode_next[3'(y_frac_h1) + 3'd2] = 1'b1;
+        reverse_next = y_frac_h1 == 2'd3;
+        if (component_h1 == 2'd0) begin
+          mode_next[0] = y_frac_h1 != 2'd2;
+          mode_next[1] = y_frac_h1 == 2'd2;
+        end else begin
+          mode_next[CHROMA_MODE] = y_frac_h1 != 2'd2;
+          mode_next[CHROMA_MODE + 1] = y_frac_h1 == 2'd2;
+        end
       end
     end
   end
 
   for (genvar t = 0; t < TAPS; t++) begin : g_isolate
-    assign isolate_next[t] = |(mode_next & tap_modes(t));
+    assign forward_next[t] = |(mode_next & tap_modes(t)) & ~reverse_next;
+    assign backward_next[t] = |(mode_next & tap_modes(t)) & reverse_next;
   end
 
   pmc_clock_gate u_gate_pass (
@@ -230,7 +247,9 @@ module pmc_vfilter_column
 
   always_ff @(posedge pass_clk) begin
     mode_h2 <= mode_next;
-    isolate_h2 <= isolate_next;
+    forward_h2 <= forward_next;
+    luma_backward_h2 <= backward_next & {TAPS{component_h1 == 2'd0}};
+    chroma_backward_h2 <= backward_next & {TAPS{component_h1 != 2'd0}};
   end
 
   // row history, newest first
@@ -271,7 +290,8 @@ module pmc_vfilter_column
     end
   end
 
-  // operand isolation
+  // operand isolation and tap order
+  // luma taps reverse about tap 3.5, chroma taps about tap 5.5
   logic signed [INTER_BITS-1:0] tap_input [TAPS];
   logic signed [INTER_BITS-1:0] operand [TAPS];
 
@@ -287,7 +307,10 @@ module pmc_vfilter_column
 
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      operand[t] = tap_input[t] & {INTER_BITS{isolate_h2[t]}};
+      operand[t] = (tap_input[t] & {INTER_BITS{forward_h2[t]}}) | (tap_input[TAPS-1-t] & {INTER_BITS{luma_backward_h2[t]}});
+      if (t >= 4) begin
+        operand[t] |= tap_input[TAPS+3-t] & {INTER_BITS{chroma_backward_h2[t]}};
+      end
     end
   end
 
@@ -297,43 +320,44 @@ module pmc_vfilter_column
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
     for (genvar d = 0; d < tap_rows(t); d++) begin : g_digit
       logic [MODES-1:0][WIDTH-1:0]  option;
-      logic [MODES-1:0]             sign;
-      logic [WIDTH-1:0]             magnitude;
 
       for (genvar m = 0; m < MODES; m++) begin : g_mode
         localparam int VALUE = coefficient(m, t);
 
         if (d < digit_count(VALUE)) begin : g_used
-          assign option[m] = (WIDTH'(operand[t]) << digit_shift(VALUE, d)) & {WIDTH{mode_h2[m]}};
-          assign sign[m] = digit_negative(VALUE, d) & mode_h2[m];
+          logic [INTER_BITS-1:0] coded;
+
+          assign coded = operand[t] ^ (digit_negative(VALUE, d) ? 16'h7fff : 16'h8000);
+          assign option[m] = (WIDTH'(coded) << digit_shift(VALUE, d)) & {WIDTH{mode_h2[m]}};
         end else begin : g_unused
           assign option[m] = '0;
-          assign sign[m] = 1'b0;
         end
       end
+
+      logic [WIDTH-1:0] row;
 
       always_comb begin
-        magnitude = '0;
+        row = '0;
         for (int m = 0; m < MODES; m++) begin
-          magnitude |= option[m];
+          row |= option[m];
         end
       end
 
-      assign rows[row_base(t) + d] = magnitude ^ {WIDTH{|sign}};
+      assign rows[row_base(t) + d] = row;
     end
   end
 
-  // carry-in of each inverted row
-  logic [MODES-1:0][WIDTH-1:0] correction;
+  // offset and digit constants
+  logic [MODES-1:0][WIDTH-1:0] constant;
 
-  for (genvar m = 0; m < MODES; m++) begin : g_correction
-    assign correction[m] = WIDTH'(negative_digits(m)) & {WIDTH{mode_h2[m]}};
+  for (genvar m = 0; m < MODES; m++) begin : g_constant
+    assign constant[m] = WIDTH'(mode_constant(m)) & {WIDTH{mode_h2[m]}};
   end
 
   always_comb begin
     rows[TAP_ROWS] = '0;
     for (int m = 0; m < MODES; m++) begin
-      rows[TAP_ROWS] |= correction[m];
+      rows[TAP_ROWS] |= constant[m];
     end
   end
 

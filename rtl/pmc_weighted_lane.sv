@@ -31,6 +31,9 @@ module pmc_weighted_lane
   localparam int LEVELS = tree_levels(ROWS);
   localparam int MAXIMUM = (1 << SAMPLE_BITS) - 1;
 
+  // minus 2^16 for each partial product, all above the carry-in bits
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-((1 << 16) + (1 << 18) + (1 << 20) + (1 << 22) + (1 << 24)));
+
   function automatic int tree_rows(int rows, int level);
     int count;
     count = rows;
@@ -60,9 +63,8 @@ module pmc_weighted_lane
   logic                        row_clk_v2;
   logic signed [8:0]           weight_v2;
   logic signed [WIDTH-1:0]     constant_v2;
-  logic                        combine_v2;
   logic                        active_v2;
-  logic [4:0]                  hold_index_v2;
+  logic [HOLD_ENTRIES-1:0]     hold_select_v2;
 
   pmc_clock_gate u_gate_pass_v2 (
     .clk         (clk),
@@ -78,22 +80,35 @@ module pmc_weighted_lane
     .gated_clk   (row_clk_v2)
   );
 
+  // one-hot read select, empty unless the pass combines
+  logic [HOLD_ENTRIES-1:0] hold_select;
+
+  always_comb begin
+    for (int e = 0; e < HOLD_ENTRIES; e++) begin
+      hold_select[e] = combine_v1 & (hold_index_v1 == 5'(e));
+    end
+  end
+
   always_ff @(posedge pass_clk_v2) begin
     weight_v2 <= weight_v1;
     constant_v2 <= constant_v1;
-    combine_v2 <= combine_v1;
     active_v2 <= lane_active_v1;
   end
 
   always_ff @(posedge row_clk_v2) begin
-    hold_index_v2 <= hold_index_v1;
+    hold_select_v2 <= hold_select;
   end
 
   // list-0 products
   logic [HOLD_ENTRIES-1:0][PRODUCT_BITS-1:0] hold;
   logic signed [PRODUCT_BITS-1:0]            hold_read;
 
-  assign hold_read = signed'(hold[hold_index_v2]);
+  always_comb begin
+    hold_read = '0;
+    for (int e = 0; e < HOLD_ENTRIES; e++) begin
+      hold_read |= hold[e] & {PRODUCT_BITS{hold_select_v2[e]}};
+    end
+  end
 
   // radix-4 booth digits of the weight
   logic signed [INTER_BITS-1:0]   operand;
@@ -125,15 +140,19 @@ module pmc_weighted_lane
       end
     end
 
-    assign rows[i] = (WIDTH'(magnitude) ^ {WIDTH{negative}}) << (2 * i);
+    // flip the sign bit and leave -2^16 to the constant row
+    logic [INTER_BITS:0] coded;
+
+    assign coded = magnitude ^ {~negative, {INTER_BITS{negative}}};
+    assign rows[i] = WIDTH'(coded) << (2 * i);
     assign correction[2*i] = negative;
     assign correction[2*i+1] = 1'b0;
   end
 
-  assign correction[WIDTH-1:2*DIGITS] = '0;
+  assign correction[WIDTH-1:2*DIGITS] = SIGN_CONSTANT[WIDTH-1:2*DIGITS];
   assign rows[DIGITS] = correction;
   assign rows[DIGITS+1] = constant_v2;
-  assign rows[DIGITS+2] = WIDTH'(hold_read) & {WIDTH{combine_v2}};
+  assign rows[DIGITS+2] = WIDTH'(hold_read);
 
   // carry-save tree
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -162,6 +181,7 @@ module pmc_weighted_lane
 
   // stage w1 registers
   logic               valid_w1;
+  logic               valid_w2;
   logic               sum_clk;
   logic [WIDTH-1:0]   sum_w1;
   logic [WIDTH-1:0]   carry_w1;
@@ -191,7 +211,6 @@ module pmc_weighted_lane
   end
 
   // stage w2 final add
-  logic                        valid_w2;
   logic                        total_clk;
   logic                        shift_clk;
   logic signed [WIDTH-1:0]     total_w2;
