@@ -19,6 +19,12 @@
   localparam int EXTREME_SLOT = 15;
   localparam logic [7:0] EXTREME_PATTERN = 8'h5a;
 
+  // Rows 32 to 63 of that slot lower one 4095 sample in 64 to 3880. The same window then sums to 32,935,
+  // and a weight of 255 at denominator 0 puts the unclipped sample just above 2^21.
+  localparam int NOTCH_FIRST_ROW = 32;
+  localparam int NOTCH_LAST_ROW = 63;
+  localparam int NOTCH_SAMPLE = 3880;
+
   function automatic int unsigned scramble(int unsigned value);
     value = value ^ (value >> 16);
     value = value * 32'h7feb352d;
@@ -32,7 +38,13 @@
     int unsigned value;
 
     if (slot == EXTREME_SLOT) begin
-      return ((EXTREME_PATTERN[x & 7] == EXTREME_PATTERN[y & 7]) ^ generation[0]) ? 4095 : 0;
+      if (!((EXTREME_PATTERN[x & 7] == EXTREME_PATTERN[y & 7]) ^ generation[0])) begin
+        return 0;
+      end
+      if ((x & 7) == 3 && (y & 7) == 3 && y >= NOTCH_FIRST_ROW && y <= NOTCH_LAST_ROW) begin
+        return NOTCH_SAMPLE;
+      end
+      return 4095;
     end
 
     value = scramble(generation * 97 + slot * 5 + component + 1);

@@ -1086,6 +1086,10 @@ module prattle_mc_tb;
     end
   endtask
 
+  function automatic bit fetched_whole(int key);
+    return line_requests.exists(key) && line_requests[key] == 12;
+  endfunction
+
   task automatic clear_requests();
     line_requests.delete();
     requests_total = 0;
@@ -1271,6 +1275,18 @@ module prattle_mc_tb;
       send(blocks.random_block());
     end
     wait_drained("random mix");
+
+    // clipping of a sum just above 2^21, in each lane in turn
+    for (int lane = 0; lane < COLUMNS; lane++) begin
+      command = blocks.new_command(16, 40, 8, 8, 1'b0);
+      command = blocks.with_list(command, 0, EXTREME_SLOT, 4 * (3 - lane) + 2, 2);
+      command = blocks.random_weights(command, 0);
+      command.log2_denom[2:0] = 3'd0;
+      command.weight[8:0] = 9'd255;
+      command.offset[11:0] = 12'(blocks.pick(-64, 64));
+      send(command);
+    end
+    wait_drained("random clipping");
     poll_status(STATUS_IDLE | STATUS_FLUSH_PENDING, STATUS_IDLE, 50, "random end", data);
   endtask
 
@@ -1379,6 +1395,77 @@ module prattle_mc_tb;
     expect_register(STATUS, STATUS_ENABLE | STATUS_IDLE, "fill error cleared");
   endtask
 
+  localparam int PAIR_MIX [12] = '{2, 3, 0, 9, 7, 2, 11, 1, 11, 10, 5, 1};
+
+  // one block on the pair's two lines, with the bursts it must cause
+  task automatic visit_pair(int pair, int expected, string what);
+    command_t command;
+    int slot;
+    int line_x;
+    bit whole;
+
+    slot = pair / 3;
+    line_x = 2 * (pair % 3);
+    command = blocks.new_command(8, 8, 8, 8, 1'b0);
+    command = blocks.with_list(command, 0, slot, 4 * (32 * line_x + 27 - 8) + 1, -4 * 64);
+    clear_requests();
+    send(command);
+    wait_drained(what);
+    whole = fetched_whole(line_key(slot, line_x, 0)) && fetched_whole(line_key(slot, line_x + 1, 0));
+    if (requests_total != expected || (expected != 0 && !whole)) begin
+      fail($sformatf("%s, pair %0d: %0d bursts, expected %0d", what, pair, requests_total, expected));
+    end
+  endtask
+
+  // Each block reads the two lines of one pair on the top edge, so a cache of 16 lines holds 8 pairs
+  // and true least-recently-used replacement always evicts one whole pair.
+  task automatic replacement_order();
+    logic [31:0] status;
+    int visits [$];
+    int recent [$];
+    int found [$];
+    int pair;
+
+    write_register(CONTROL, 32'h3);
+    poll_status(STATUS_FLUSH_PENDING, 32'h0, 50, "flush before replacement", status);
+
+    // nine pairs in a cycle, then the last eight backwards, then a mix over twelve
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 9; index++) begin
+        visits.push_back(index);
+      end
+    end
+    for (int index = 8; index >= 1; index--) begin
+      visits.push_back(index);
+    end
+    foreach (PAIR_MIX[index]) begin
+      visits.push_back(PAIR_MIX[index]);
+    end
+
+    foreach (visits[step]) begin
+      pair = visits[step];
+      found = recent.find_first_index(entry) with (entry == pair);
+      if (found.size() != 0) begin
+        recent.delete(found[0]);
+        visit_pair(pair, 0, $sformatf("replacement step %0d", step));
+      end else begin
+        if (recent.size() == 8) begin
+          void'(recent.pop_front());
+        end
+        visit_pair(pair, 24, $sformatf("replacement step %0d", step));
+      end
+      recent.push_back(pair);
+    end
+
+    // Each pair gets a flush of its own before it is fetched anew, so that every line of the full
+    // cache is, in turn, among the first lookups after a flush.
+    foreach (recent[index]) begin
+      write_register(CONTROL, 32'h3);
+      poll_status(STATUS_FLUSH_PENDING, 32'h0, 50, "flush of a full cache", status);
+      visit_pair(recent[index], 24, "refetch after a flush");
+    end
+  endtask
+
   task automatic test_flush_disable();
     command_t command;
     key_queue_t lines;
@@ -1410,6 +1497,8 @@ module prattle_mc_tb;
         fail($sformatf("flush_disable: line %h not fetched again after the flush", lines[index]));
       end
     end
+
+    replacement_order();
 
     // flush under a full queue
     accepted = blocks_accepted;
@@ -1649,7 +1738,28 @@ module prattle_mc_tb;
     expect_register(PICTURE_SIZE, 32'h0, "picture size after core reset");
     expect_register(REF_BASE + 12'h020, 32'h0, "base address after core reset");
     expect_register(MISS_STALL_CYCLES, 32'h0, "miss stall count after core reset");
+
+    // bursts from before the reset keep IDLE low, and with it the layout registers locked
+    if (old_bursts == 0) begin
+      fail("resets: the bursts from before the core reset returned too early to test IDLE");
+    end
+    read_register(STATUS, status);
+    if (old_bursts != 0 && status != STATUS_DRAINING) begin
+      fail($sformatf("resets: STATUS %h with %0d bursts from before the core reset outstanding, expected %h",
+                     status, old_bursts, STATUS_DRAINING));
+    end
+    apb_access(1'b1, ROW_PITCH, 32'h0000_0005, read_data, error, aborted, waits);
+    if (!error && old_bursts != 0) begin
+      fail("resets: ROW_PITCH written while bursts from before the core reset were outstanding");
+    end
+    if (error) begin
+      expect_register(ROW_PITCH, 32'h0, "row pitch after a refused write");
+    end
+
     poll_status(STATUS_IDLE, STATUS_IDLE, 400, "idle after core reset", status);
+    if (old_bursts != 0) begin
+      fail($sformatf("resets: IDLE read 1 with %0d bursts from before the core reset outstanding", old_bursts));
+    end
     if (status != STATUS_IDLE) begin
       fail($sformatf("resets: STATUS %h after core reset, expected %h", status, STATUS_IDLE));
     end
@@ -1670,6 +1780,11 @@ module prattle_mc_tb;
     for (int slot = 0; slot < 16; slot++) begin
       saved[slot] = 32'(reference_base[slot]);
     end
+
+    // The split block above evicted some of the cached lines. Fetch them again first, so that rows
+    // flow with no fill stall while the apb reset is held.
+    send(blocks.cached_block(1'b1, 1'b0));
+    wait_drained("resets refill");
     for (int index = 0; index < 30; index++) begin
       send(blocks.cached_block(index % 2 == 1, 1'b0));
     end
