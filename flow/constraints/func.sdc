@@ -22,9 +22,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Scan shift is off in functional mode, so the chains and the test enables
-# of the clock gates hold still.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional mode, so sign-off holds the chains and the
+# test enables of the clock gates still. The flow leaves the enable free with
+# the scan ports' budget, so that hold repair also sees the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -64,6 +67,12 @@ set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan enable, free in the flow only
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
 
 # scan ports
 # The chains idle in this mode, but their ports are timed against the clock
