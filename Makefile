@@ -58,13 +58,21 @@ check-floorplan: $(FLOW_DIR)/chains.odb
 	DATABASE=$< openroad -python -exit scripts/check_floorplan.py
 
 early: $(FLOW_DIR)/chains.odb
-	signoff run signoff/prattle_mc.toml --early $<
+	signoff run signoff/prattle_mc.toml --early $< --out build/signoff/early
 
 bench:
-	signoff run signoff/prattle_mc.toml --only design,bench
+	signoff run signoff/prattle_mc.toml --only design,bench --out build/signoff/bench
 
 model-test:
 	python3 -m pytest -q model
 
-ci: ci-flow check-floorplan early
-	signoff run signoff/prattle_mc.toml --only lock,design,bench
+# checks of every landing
+# The function checks need only the sources, so they run beside the flow.
+.PHONY: ci-function ci-layout
+ci-function:
+	signoff run signoff/prattle_mc.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+
+ci-layout: check-floorplan early
+
+ci: model-test
+	$(MAKE) -j 2 ci-function ci-layout

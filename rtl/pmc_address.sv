@@ -18,6 +18,15 @@ module pmc_address
   input  logic [15:0]             tile_mv_x,
   input  logic [15:0]             tile_mv_y,
   input  logic                    tile_tall,
+  input  logic                    cmd_valid,
+  input  logic                    cmd_ready,
+  input  logic [12:0]             cmd_x,
+  input  logic [12:0]             cmd_y,
+  input  logic [3:0]              cmd_height_m1,
+  input  logic [63:0]             cmd_mv,
+  input  logic                    head_valid,
+  input  logic                    head_pop,
+  input  logic                    context_load,
   output logic [15:0]             tile_window_left,
   output logic [15:0]             tile_row_top,
   output logic [1:0]              tile_x_frac,
@@ -58,29 +67,105 @@ module pmc_address
     return result;
   endfunction
 
+  // a window sum is registered as a low byte with its carries and a high byte
+  // without them, and completed after the register, so the adders are short
+  // enough to run from the command port
+  function automatic logic [17:0] split_sum(input logic [12:0] block, input logic [5:0] offset,
+                                            input logic [15:0] integer_value, input logic [15:0] constant);
+    logic [9:0] low;
+    logic [7:0] high;
+    low = 10'(block[7:0]) + 10'(offset) + 10'(integer_value[7:0]) + 10'(constant[7:0]);
+    high = 8'(block[12:8]) + integer_value[15:8] + constant[15:8];
+    return {high, low};
+  endfunction
+
+  function automatic logic [15:0] joined_sum(input logic [17:0] split);
+    logic [7:0] high;
+    high = split[17:10] + 8'(split[9:8]);
+    return {high, split[7:0]};
+  endfunction
+
   // tile window
+  assign tile_x_frac = tile_mv_x[1:0];
+  assign tile_y_frac = tile_mv_y[1:0];
+
+  // the window sums are registered a cycle ahead of the group load and the
+  // clamps work from the registers. walk and head change only at a group load
+  // or while the head is empty, so the sums hold until then. a command that
+  // enters an empty head brings the sums of its first group from the port, so
+  // that group still loads in the next cycle.
+  logic        geometry_valid;
+  logic        geometry_direct;
+  logic        geometry_load;
+  logic        geometry_clock;
+  logic [15:0] command_integer_x;
+  logic [15:0] command_integer_y;
+  logic [15:0] walk_integer_x;
+  logic [15:0] walk_integer_y;
+  logic        command_tall;
+  logic [17:0] window_left_split;
+  logic [17:0] window_right_split;
+  logic [17:0] row_top_split;
+  logic [17:0] row_bottom_split;
   logic [15:0] window_right;
   logic [15:0] row_bottom;
+  logic [35:0] unused_command_bits;
+
+  assign geometry_direct = !head_valid || head_pop;
+  assign geometry_load = (head_valid && !geometry_valid) || (cmd_valid && cmd_ready && geometry_direct);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      geometry_valid <= 1'b0;
+    end else begin
+      geometry_valid <= (head_valid && !context_load) || (cmd_valid && cmd_ready && geometry_direct);
+    end
+  end
+
+  assign command_integer_x = {{2{cmd_mv[15]}}, cmd_mv[15:2]};
+  assign command_integer_y = {{2{cmd_mv[31]}}, cmd_mv[31:18]};
+  assign command_tall = (cmd_height_m1 != 4'd0);
+  assign walk_integer_x = {{2{tile_mv_x[15]}}, tile_mv_x[15:2]};
+  assign walk_integer_y = {{2{tile_mv_y[15]}}, tile_mv_y[15:2]};
+
+  assign unused_command_bits = {cmd_mv[63:32], cmd_mv[17:16], cmd_mv[1:0]};
+
+  pmc_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (geometry_load),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clock)
+  );
+
+  // both ends of the window from the operands, so no adder follows another.
+  // a command's first group is tile 0 of list 0, so the port adders take no
+  // tile offset.
+  always_ff @(posedge geometry_clock) begin
+    if (geometry_direct) begin
+      window_left_split <= split_sum(cmd_x, 6'd0, command_integer_x, -16'sd3);
+      window_right_split <= split_sum(cmd_x, 6'd0, command_integer_x, 16'(WINDOW - 4));
+      row_top_split <= split_sum(cmd_y, 6'd0, command_integer_y, -16'sd3);
+      row_bottom_split <= split_sum(cmd_y, 6'd0, command_integer_y, command_tall ? 16'd11 : 16'd7);
+    end else begin
+      window_left_split <= split_sum(tile_block_x, tile_offset_x, walk_integer_x, -16'sd3);
+      window_right_split <= split_sum(tile_block_x, tile_offset_x, walk_integer_x, 16'(WINDOW - 4));
+      row_top_split <= split_sum(tile_block_y, tile_offset_y, walk_integer_y, -16'sd3);
+      row_bottom_split <= split_sum(tile_block_y, tile_offset_y, walk_integer_y, tile_tall ? 16'd11 : 16'd7);
+    end
+  end
+
+  assign tile_window_left = joined_sum(window_left_split);
+  assign window_right = joined_sum(window_right_split);
+  assign tile_row_top = joined_sum(row_top_split);
+  assign row_bottom = joined_sum(row_bottom_split);
+
+  // clamped window
   logic [12:0] column_first;
   logic [12:0] column_last;
   logic [12:0] sample_row_first;
   logic [12:0] sample_row_last;
   logic [10:0] line_y_last;
   logic        unused_low_bits;
-
-  logic [15:0] integer_x;
-  logic [15:0] integer_y;
-
-  assign integer_x = {{2{tile_mv_x[15]}}, tile_mv_x[15:2]};
-  assign integer_y = {{2{tile_mv_y[15]}}, tile_mv_y[15:2]};
-  assign tile_x_frac = tile_mv_x[1:0];
-  assign tile_y_frac = tile_mv_y[1:0];
-
-  // both ends of the window from the operands, so no adder follows another
-  assign tile_window_left = 16'(tile_block_x) + 16'(tile_offset_x) + integer_x - 16'd3;
-  assign window_right = 16'(tile_block_x) + 16'(tile_offset_x) + integer_x + 16'(WINDOW - 4);
-  assign tile_row_top = 16'(tile_block_y) + 16'(tile_offset_y) + integer_y - 16'd3;
-  assign row_bottom = 16'(tile_block_y) + 16'(tile_offset_y) + integer_y + (tile_tall ? 16'd11 : 16'd7);
 
   assign column_first = clamp(tile_window_left, config_pic_width_m1);
   assign column_last = clamp(window_right, config_pic_width_m1);
@@ -94,7 +179,7 @@ module pmc_address
   assign line_y_last = sample_row_last[12:2];
   assign tile_line_y_count_m1 = 3'(line_y_last - tile_line_y_first);
 
-  assign unused_low_bits = ^{column_first[3:0], column_last[4:0], sample_row_first[1:0], sample_row_last[1:0]};
+  assign unused_low_bits = ^{column_first[3:0], column_last[4:0], sample_row_first[1:0], sample_row_last[1:0], unused_command_bits};
 
   // row of a pass
   logic [12:0] row_clamped;
@@ -121,20 +206,36 @@ module pmc_address
 
   logic [3:0]  product_line;
   logic [7:0]  product_line_x;
-  logic [20:0] product_row;
+  logic [15:0] product_row_low;
+  logic [14:0] product_row_high;
   logic [27:0] product_base;
 
-  logic [3:0]              line_index;
-  logic [ADDRESS_BITS-1:0] line_address;
+  // line address in 64-byte units, the carry out of the low half still to add
+  logic [3:0]  line_index;
+  logic [15:0] line_low;
+  logic [17:0] line_high;
+  logic [1:0]  line_carry;
+  logic [17:0] line_low_sum;
 
-  logic                    active;
-  logic [1:0]              component;
-  logic [1:0]              row;
-  logic [ADDRESS_BITS-1:0] component_address;
-  logic                    burst_step;
-  logic                    burst_done;
+  logic        active;
+  logic [1:0]  component;
+  logic [1:0]  row;
+  logic [15:0] burst_low;
+  logic [17:0] burst_high;
+  logic [1:0]  burst_carry;
+  logic [15:0] component_low;
+  logic [17:0] component_high;
+  logic [1:0]  component_carry;
+  logic [16:0] row_step_low;
+  logic [16:0] plane_step_low;
+  logic [17:0] plane_step_high;
+  logic        carry_pending;
+  logic        burst_step;
+  logic        burst_done;
 
-  assign burst_step = active && burst_ready;
+  assign carry_pending = (burst_carry != '0) || (component_carry != '0);
+  assign burst_valid = active && !carry_pending;
+  assign burst_step = burst_valid && burst_ready;
   assign burst_done = burst_step && (component == 2'd2) && (row == 2'd3);
   assign line_take = line_valid && (!active || burst_done);
   assign line_load = product_valid && (!line_valid || line_take);
@@ -199,16 +300,26 @@ module pmc_address
     tag_line_x <= fetch_tag[7:0];
   end
 
+  // row offset as two partial products, summed in the line step
   always_ff @(posedge product_clock) begin
     product_line <= tag_line;
     product_line_x <= tag_line_x;
-    product_row <= tag_line_y * config_row_pitch;
+    product_row_low <= tag_line_y[5:0] * config_row_pitch;
+    product_row_high <= tag_line_y[10:6] * config_row_pitch;
     product_base <= config_ref_base[28*tag_reference +: 28];
   end
 
+  // base * 64 + row * 4 + line x, split at bit 16 of the 64-byte address
+  assign line_low_sum = {2'b00, product_base[9:0], 6'd0}
+                        + {2'b00, product_row_low[13:0], 2'b00}
+                        + {2'b00, product_row_high[7:0], 8'd0}
+                        + {10'd0, product_line_x};
+
   always_ff @(posedge line_clock) begin
     line_index <= product_line;
-    line_address <= {product_base, 12'd0} + {11'd0, product_row, 8'd0} + {26'd0, product_line_x, 6'd0};
+    line_low <= line_low_sum[15:0];
+    line_carry <= line_low_sum[17:16];
+    line_high <= product_base[27:10] + 18'(product_row_low[15:14]) + 18'(product_row_high[14:8]);
   end
 
   // bursts of a line: rows of component 0, then 1, then 2
@@ -234,9 +345,37 @@ module pmc_address
     end
   end
 
+  // a step adds into the low half only and leaves its carry for the next
+  // cycle, in which the burst is held back. bursts leave at most every other
+  // cycle, so this costs no throughput.
+  assign row_step_low = {1'b0, burst_low} + 17'(config_row_pitch);
+  assign plane_step_low = {1'b0, component_low} + {1'b0, config_plane_pitch[9:0], 6'd0};
+  assign plane_step_high = component_high + config_plane_pitch[27:10];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_carry <= '0;
+      component_carry <= '0;
+    end else begin
+      if (line_take) begin
+        burst_carry <= line_carry;
+        component_carry <= line_carry;
+      end else if (burst_step && (row == 2'd3)) begin
+        burst_carry <= {1'b0, plane_step_low[16]};
+        component_carry <= {1'b0, plane_step_low[16]};
+      end else if (burst_step) begin
+        burst_carry <= {1'b0, row_step_low[16]};
+        component_carry <= '0;
+      end else begin
+        burst_carry <= '0;
+        component_carry <= '0;
+      end
+    end
+  end
+
   pmc_clock_gate u_burst_gate (
     .clk         (clk),
-    .enable      (line_take || burst_step),
+    .enable      (line_take || burst_step || carry_pending),
     .test_enable (scan_en),
     .gated_clk   (burst_clock)
   );
@@ -244,17 +383,24 @@ module pmc_address
   always_ff @(posedge burst_clock) begin
     if (line_take) begin
       burst_line <= line_index;
-      burst_address <= line_address;
-      component_address <= line_address;
-    end else if (row == 2'd3) begin
-      burst_address <= component_address + {config_plane_pitch, 12'd0};
-      component_address <= component_address + {config_plane_pitch, 12'd0};
+      burst_low <= line_low;
+      burst_high <= line_high;
+      component_low <= line_low;
+      component_high <= line_high;
+    end else if (burst_step && (row == 2'd3)) begin
+      burst_low <= plane_step_low[15:0];
+      burst_high <= plane_step_high;
+      component_low <= plane_step_low[15:0];
+      component_high <= plane_step_high;
+    end else if (burst_step) begin
+      burst_low <= row_step_low[15:0];
     end else begin
-      burst_address <= burst_address + {24'd0, config_row_pitch, 6'd0};
+      burst_high <= burst_high + 18'(burst_carry);
+      component_high <= component_high + 18'(component_carry);
     end
   end
 
-  assign burst_valid = active;
+  assign burst_address = {burst_high, burst_low, 6'd0};
   assign burst_component = component;
   assign burst_row = row;
 

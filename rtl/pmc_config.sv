@@ -237,8 +237,24 @@ module pmc_config #(
   end
 
   // stall counter, saturating
-  assign miss_stall_saturated = &miss_stall_cycles;
+  // saturation and the carry into the upper half are flags set one count
+  // ahead, so no 32-bit compare or carry chain sits in front of the gate.
+  logic miss_stall_low_full;
+  logic miss_stall_almost_saturated;
+
   assign miss_stall_enable = core_reset || (miss_stall && !miss_stall_saturated);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      miss_stall_saturated <= 1'b0;
+      miss_stall_low_full <= 1'b0;
+      miss_stall_almost_saturated <= 1'b0;
+    end else if (miss_stall_enable) begin
+      miss_stall_saturated <= miss_stall_almost_saturated;
+      miss_stall_low_full <= (miss_stall_cycles[15:0] == 16'hfffe);
+      miss_stall_almost_saturated <= (miss_stall_cycles[31:16] == 16'hffff) && (miss_stall_cycles[15:0] == 16'hfffd);
+    end
+  end
 
   pmc_clock_gate u_miss_stall_gate (
     .clk         (core_clk),
@@ -251,7 +267,8 @@ module pmc_config #(
     if (core_reset) begin
       miss_stall_cycles <= '0;
     end else begin
-      miss_stall_cycles <= miss_stall_cycles + 32'd1;
+      miss_stall_cycles[15:0] <= miss_stall_cycles[15:0] + 16'd1;
+      miss_stall_cycles[31:16] <= miss_stall_cycles[31:16] + 16'(miss_stall_low_full);
     end
   end
 

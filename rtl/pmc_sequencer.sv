@@ -6,6 +6,7 @@ module pmc_sequencer
   input  logic                scan_en,
 
   input  logic                config_flush_request,
+  input  logic                cmd_valid,
   input  logic                cmd_ready,
 
   input  logic                head_valid,
@@ -121,7 +122,19 @@ module pmc_sequencer
   assign walk_last_group = walk_last_x && walk_last_y && (walk_list || !head_bi);
   assign walk_mode = !head_bi ? MODE_UNI : (walk_list ? MODE_LIST1 : MODE_LIST0);
 
-  assign context_load = head_valid && !context_valid[load_pointer];
+  // the address unit registers the window sums in the cycle before a load,
+  // or at the accepting edge for the first group of a command
+  logic        geometry_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      geometry_valid <= 1'b0;
+    end else begin
+      geometry_valid <= (head_valid && !context_load) || (cmd_valid && cmd_ready && (!head_valid || head_pop));
+    end
+  end
+
+  assign context_load = head_valid && geometry_valid && !context_valid[load_pointer];
   assign context_load_index = load_pointer;
   assign head_pop = context_load && walk_last_group;
 
@@ -380,7 +393,6 @@ module pmc_sequencer
   assign count_outputs = (context_mode[count_context] != MODE_LIST0);
   assign count_block_last = count_group_end && context_last_tile[count_context] && count_outputs;
 
-  assign row_y = context_row_top[count_context] + {11'd0, count_row + ((count_component == 2'd0) ? 4'd0 : 4'd2)};
   assign row_line_y_first = context_line_y_first[count_context];
 
   assign stage_a_ready = !stage_a_valid || row_issue;
@@ -404,6 +416,40 @@ module pmc_sequencer
         count_row <= count_row + 4'd1;
       end
     end
+  end
+
+  // the counter's reference row is held in a register, so the clamp at stage
+  // A starts from a flop. a context that the counter moves to before it is
+  // loaded takes its top row from the load.
+  logic        next_context;
+  logic        row_y_clock;
+  logic [15:0] next_row_y;
+
+  assign next_context = (stage_a_load && count_group_end) ? !count_context : count_context;
+
+  always_comb begin
+    if (context_load && (load_pointer == next_context)) begin
+      next_row_y = tile_row_top;
+    end else if (!stage_a_load) begin
+      next_row_y = row_y;
+    end else if (!count_pass_end) begin
+      next_row_y = row_y + 16'd1;
+    end else if (count_component == 2'd2) begin
+      next_row_y = context_row_top[!count_context];
+    end else begin
+      next_row_y = context_row_top[count_context] + 16'd2;
+    end
+  end
+
+  pmc_clock_gate u_row_y_gate (
+    .clk         (clk),
+    .enable      (stage_a_load || context_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_y_clock)
+  );
+
+  always_ff @(posedge row_y_clock) begin
+    row_y <= next_row_y;
   end
 
   // stage A
