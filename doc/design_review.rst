@@ -5,8 +5,10 @@ The architecture was reviewed before any design work, by reading, against
 the requirements alone. Each finding was shown with a concrete failing
 case, and *Prattle-MC specification* carries its fix. Findings O1 to O6
 concern ordinary operation, L1 to L5 limits, errors and mode changes, and
-B1 to B5 the budgets. Bench runs are named by their plusargs. A change to
-the architecture is reviewed the same way and added here.
+B1 to B5 the budgets. Bench runs are named by their plusargs. Every bench
+run passes in sign-off run so3 (commit 919ce7a), and the mutant run tb2/mut3
+catches 26 of 30 and 18 of 20 mutants. A change to the architecture is
+reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +27,9 @@ the architecture is reviewed the same way and added here.
      - serious
      - The beat is written on the second edge after capture, and stage A
        holds back a row that would read that bank at the same edge.
-     - ``+test=random``, ``+test=axi_faults`` (fill beat against a row
-       read)
-     - pending
+     - ``+test=random`` (walking stream with back-to-back beats),
+       ``+test=axi_faults``, ``+test=backpressure``
+     - passed, so3
    * - O2
      - A 4-tap vertical pass on the middle four history taps needs rows that
        the pass never feeds, so the block's ``pred_last`` never comes after
@@ -35,9 +37,9 @@ the architecture is reviewed the same way and added here.
      - serious
      - The 4-tap vertical sum uses the four newest rows and the four oldest
        are isolated. The horizontal filter keeps the middle four taps.
-     - ``+test=random`` (4-tap vertical, ``pred_last`` after the last
-       command)
-     - pending
+     - every run (``pred_last`` checked on every row, limits on the drain
+       time)
+     - passed, so3
    * - O3
      - At the list switch of a bi-predicted tile, 10 held list-0 lines and
        10 list-1 lines exceed 16, and replacement evicts lines whose fills
@@ -46,8 +48,10 @@ the architecture is reviewed the same way and added here.
      - Lines are held from request to the end of their last pass, and a
        held or filling line is never a victim. Lookahead uses free slots
        only, and the rest are requested when the list-0 passes end.
-     - ``+test=random`` (bi tile over 16 lines)
-     - pending
+     - ``+test=random`` (tiles needing 20 lines), and blocks with split
+       windows in ``+test=axi_faults``, ``+test=flush_disable`` and
+       ``+test=resets``
+     - passed, so3
    * - O4
      - With the output buffer full, the credit rule counts the rows in
        flight but not the row being issued, so that row is lost at stage O.
@@ -55,7 +59,7 @@ the architecture is reviewed the same way and added here.
      - A row that completes an output row issues only when the free entries
        outnumber the rows in flight.
      - ``+test=backpressure``
-     - pending
+     - passed, so3
    * - O5
      - One table of base addresses indexed by each list's reference index
        makes index 0 of list 0 and of list 1 read one picture and share
@@ -63,16 +67,16 @@ the architecture is reviewed the same way and added here.
      - serious
      - The command carries a decoded picture buffer slot for each list,
        resolved upstream.
-     - ``+test=random`` (both lists at one index, different slots)
-     - pending
+     - ``+test=random``, and every fourth block of ``+test=workload``
+     - passed, so3
    * - O6
      - Adding 8192 back before a 16-bit multiply wraps a legal vertical
        result of 33,271, so a sample of 4095 comes out as 0.
      - minor
      - The multiplier takes the offset sample, and 8192 w is added as a
        constant.
-     - ``+test=random`` (extreme weights)
-     - pending
+     - ``+test=random`` (slot of extreme samples, weight 255)
+     - passed, so3
    * - L1
      - After a core reset alone, reads issued before it still return and
        are steered into the first new lines, so later lines hold the wrong
@@ -82,7 +86,7 @@ the architecture is reviewed the same way and added here.
        it the master requests nothing and discards beats until the count
        is zero.
      - ``+test=resets``
-     - pending
+     - passed, so3
    * - L2
      - A core reset drops queued commands and a partly sent block while the
        neighbours keep theirs, so the next block's rows are taken as the
@@ -91,7 +95,7 @@ the architecture is reviewed the same way and added here.
      - The neighbours reset their slice-facing ports with ``core_rst_n``,
        and ``cmd_ready`` and ``pred_valid`` come from flip-flops.
      - ``+test=resets``
-     - pending
+     - passed, so3
    * - L3
      - After a core reset the configuration reads zero, yet ``cmd_ready``
        rises and blocks are predicted from address 0 under live slots.
@@ -99,7 +103,7 @@ the architecture is reviewed the same way and added here.
      - An enable bit, cleared by the core reset and set by software after
        configuration, holds ``cmd_ready`` low.
      - ``+test=resets``
-     - pending
+     - passed, so3
    * - L4
      - A flush waits for a moment with no command in progress, which a full
        queue never gives, and a base address written in two halves can be
@@ -108,16 +112,16 @@ the architecture is reviewed the same way and added here.
      - A flush or a cleared enable lowers ``cmd_ready`` until accepted
        commands finish and fills drain. Configuration takes writes only
        while disabled and idle, and each base address is one register.
-     - ``+test=flush_disable``
-     - pending
+     - ``+test=flush_disable``, ``+test=apb``
+     - passed, so3
    * - L5
      - A fill that returns an error still marks its line present, and
        later blocks keep hitting the bad samples.
      - serious
      - The line serves the passes waiting for it, is invalidated on
        release and sets a sticky status bit.
-     - ``+test=axi_faults``
-     - pending
+     - ``+test=axi_faults``, ``+test=apb``
+     - passed, so3
    * - B1
      - With all pins on the 46.8 um bank edge, 1,024 read bits and the fill
        bus must cross the third bank column on M6, about 135% of its
@@ -125,41 +129,42 @@ the architecture is reviewed the same way and added here.
      - serious
      - The component select is AND-OR gating in the shared channel on the
        12 live bits, leaving 384 read bits and a 192-bit fill bus.
-     - placement and global-route runs (congestion at the bank block)
-     - pending
+     - placed and routed runs (congestion at the bank block)
+     - pending until the placed and routed runs
    * - B2
      - Fed at one point per bump at a 50 um pitch, with the banks at about
        1.9 W/mm2, the drop near the bank block is about 3.2%, above 2%.
      - serious
      - Each bump feeds the M9 straps over its pad footprint, and each rail
        has a bump over the bank block.
-     - static IR-drop analysis of the sign-off run
-     - pending until the routed run
+     - static IR-drop analysis of the routed run
+     - pending until the placed and routed runs
    * - B3
      - The logic budget at SS is about 750 ps, and 705 ps behind an
        isolation gate, not 800 ps. A one-stage multiplier with isolation
        needs about 775 ps.
      - minor
      - Stages are planned against 750 and 705 ps, and weighted prediction
-       takes three stages, for a first-row latency of 21 cycles.
+       takes three stages, for a first row 20 cycles after accept.
      - placed timing at SS
-     - pending
+     - pending, recorded in the runs table
    * - B4
      - The named registers come to about 10,800 flip-flops, about 12,000
        with control, which puts the design at 57,000 to 62,000 cells.
      - minor
-     - The estimate carries 12,000 flip-flops and 9,000 um2, and the first
-       synthesis counts both column values before choosing.
-     - first synthesis cell count
-     - pending
+     - The first synthesis counts both column values before choosing. It
+       found the estimate wrong at 8 columns, with 81,139 logic cells, and
+       ``COLUMNS`` is set to 4 (49,813 cells).
+     - run r01
+     - closed, r01
    * - B5
      - An outline of 225 x 150 um is not 54% by either reading of
        utilization.
      - minor
      - At 54% of the core outside the keep-out the outline is about 232 x
        155 um, measured by the project's own script.
-     - floorplan script
-     - pending
+     - the floorplan script ``flow/floorplan.tcl`` and the check
+       ``scripts/check_floorplan.py``
+     - pending until the placed run
 
-Every covering run is pending, since neither the testbench nor the flow
-has run yet. A row changes to passed, with its run, once that run passes.
+A pending row changes to passed, with its run, once that run passes.

@@ -5,9 +5,9 @@ Each Prattle-MC slice is a hard macro of the decode SoC, placed unrotated.
 The vector derivation block abuts it on the west and feeds its command
 port. Reconstruction abuts it on the east and takes its rows. The memory
 fabric, across the die, serves its AXI read master, and the SoC's
-configuration bus reaches its APB slave on the south edge. The SoC carries
-four slices at 8 filter columns, or six at 4, and they share nothing but
-the fabric, clocks, resets and supplies.
+configuration bus reaches its APB slave on the south edge. The slice is
+built with 4 filter columns, so the SoC carries six of them. They share
+nothing but the fabric, clocks, resets and supplies.
 
 The ports and their behaviour are specified in *Prattle-MC interface*. This
 note states what the neighbours and the SoC must do.
@@ -15,10 +15,12 @@ note states what the neighbours and the SoC must do.
 Outline and edges
 -----------------
 
-The outline is a planned 232 x 155 um rectangle, to be fixed at RTL freeze.
-The north-east corner, 20% of the width by 25% of the height (about 46 x 39
-um), is a keep-out on every layer. It is reserved for the SoC's process and
-thermal monitor, which the SoC places, supplies and routes there.
+The outline is a planned 232 x 155 um rectangle, still derived from the
+pre-RTL area estimate. It will follow the placed run and is fixed at RTL
+freeze. The north-east corner, 20% of the width by 25% of the height (about
+46 x 39 um), is a keep-out on every layer. It is reserved for the SoC's
+process and thermal monitor, which the SoC places, supplies and routes
+there.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +57,10 @@ sides.
 It resolves each list's reference index to a decoded picture buffer slot
 (0 to 15) and sends resolved weights and offsets for every list and
 component. Default prediction is sent as the weight 1 << d and the offset 0.
-Before a slot is given a new picture, the SoC's control requests a cache
-flush through ``CONTROL.FLUSH``, because the cache knows a line only by its
-slot and position.
+The cache knows a line only by its slot and position, so the SoC's control
+must request a flush through ``CONTROL.FLUSH`` after a slot is given a new
+picture and after any change of a base address, a pitch or the picture
+size.
 
 Reconstruction
 --------------
@@ -81,10 +84,10 @@ port, including those outstanding when ``core_rst_n`` is asserted, and the
 slice takes and discards them after its reset. An address that the slice
 offered but the fabric had not taken when ``core_rst_n`` is asserted is
 withdrawn, and the fabric must treat it as never issued. ``m_axi_rready`` is
-low during a core reset, so the fabric holds its beats until the reset
-ends. The SoC asserts ``core_rst_n`` and ``presetn`` together only when no
-read of the slice is outstanding, as at power-on, because that clears the
-slice's count of outstanding bursts.
+low during a core reset and for one cycle after it, so the fabric holds its
+beats until then. The SoC asserts ``core_rst_n`` and ``presetn`` together
+only when no read of the slice is outstanding, as at power-on, because that
+clears the slice's count of outstanding bursts.
 
 Reference pictures are stored as 16-bit little-endian containers with the
 12 live bits at [11:0], one plane per component. Each plane's base is 4 KiB
@@ -98,9 +101,13 @@ Configuration bus
 The APB slave runs on ``pclk`` (100 MHz) with 50% of the period for the
 bus's outputs and 50% for the slave's. It follows APB3, inserts wait states
 of up to 8 ``pclk`` cycles and answers errors with ``apb_pslverr``. After a
-reset, software waits for ``STATUS.IDLE``, writes the configuration and sets
+core reset, software waits until ``STATUS.IDLE`` reads 1, so that the bursts
+from before the reset have drained, then writes the configuration and sets
 ``CONTROL.ENABLE``. Configuration writes are refused while the slice is
-enabled or busy.
+enabled or busy. An access that begins in the first 3 ``pclk`` cycles after
+``core_rst_n`` rises may end with ``apb_pslverr`` and no effect, because the
+slave sees the core reset through a two-flop synchronizer. A poll of
+``STATUS`` that ends with an error is simply repeated.
 
 Clocks and resets
 -----------------

@@ -118,7 +118,7 @@ Ports
    * - ``pred_data``
      - out
      - 12 x ``COLUMNS``
-     - the samples of the row, 96 bits at 8 columns
+     - the samples of the row, 48 bits at the 4 columns built
    * - ``pred_last``
      - out
      - 1
@@ -151,7 +151,7 @@ Ports
    * - ``m_axi_rready``
      - out
      - 1
-     - high outside core reset
+     - high outside core reset, from a flip-flop
    * - ``m_axi_rdata``
      - in
      - 256
@@ -196,7 +196,7 @@ Ports
    * - ``apb_prdata``
      - out
      - 32
-     - read data, 0 on an error
+     - read data, 0 on a write and on an error
    * - ``apb_pready``
      - out
      - 1
@@ -331,17 +331,27 @@ taken modulo 2^40. A burst never crosses a 64-byte boundary, and so never a
 
 The 12 bursts of a line are offered one after another, component 0 rows 0
 to 3 first, then component 1 and component 2. The order between lines is
-free, and a testbench must identify each line by its addresses. A line that is held or
-being filled is never requested again, so two windows that share a line
-cause one fill. At most ``BURSTS`` bursts are outstanding, ``BURSTS`` being
-set in ``pmc_pkg``. An address, once offered, stays offered and stable
-until ``m_axi_arready`` takes it, except that a core reset withdraws it.
+free, and a testbench must identify each line by its addresses. A line that
+is held or being filled is never requested again, so two windows that share
+a line cause one fill. ``m_axi_arvalid`` rises at most every other cycle,
+since it stays low for at least one cycle after each address is taken. At
+most ``BURSTS`` = 16 bursts (set in ``pmc_pkg``) are offered or outstanding
+at once. An address, once offered, stays offered and stable until
+``m_axi_arready`` takes it, except that a core reset withdraws it.
+
+A line is used only once all 24 beats of its 12 bursts have been written.
+After a miss, the rows that need the line wait for its last burst, even
+when their own line row has already arrived.
 
 ``m_axi_rready`` is high outside core reset, so the slice never stalls the
-read data channel. A burst ends at the beat with ``m_axi_rlast``, which
-the fabric raises on the second beat as ARLEN requires. Any ``m_axi_rresp`` other than 0 is an error. The line of
-an errored beat serves the passes that were waiting for it, is invalidated
-when released and sets ``STATUS.FILL_ERROR``.
+read data channel. It is registered, and rises one cycle after the core
+reset is released, that is at the third ``core_clk`` edge after
+``core_rst_n`` rises. A burst ends at the beat with ``m_axi_rlast``, which
+the fabric raises on the second beat as ARLEN requires. Any
+``m_axi_rresp`` other than 0 is an error. The line of an errored beat
+serves the passes that were waiting for it, is invalidated when released
+and sets ``STATUS.FILL_ERROR``. The rows predicted from it keep their
+number, order and ``pred_last``, and only their samples are undefined.
 
 Registers
 ---------
@@ -392,10 +402,12 @@ its access ends. The slice decodes ``apb_paddr[11:2]``.
 A write to an RW* register is accepted only while ``STATUS.ENABLE`` is 0
 and ``STATUS.IDLE`` is 1. Otherwise it ends with ``apb_pslverr`` and has no
 effect. A write to ``MISS_STALL_CYCLES`` ends with ``apb_pslverr`` and has
-no effect. An access to any other offset ends with ``apb_pslverr``, has no
-effect and reads 0. Reads of mapped registers always succeed outside core
-reset. Bits not listed below read 0 and ignore writes. Every reset value
-below is that after a core reset.
+no effect. A write to ``STATUS`` never ends with an error, and only a 1 in
+bit 3 has an effect. An access to any other offset ends with
+``apb_pslverr`` and has no effect. Reads of mapped registers always succeed
+outside core reset. ``apb_prdata`` is 0 at the end of every write and every
+access that ends with an error. Bits not listed below read 0 and ignore
+writes. Every reset value below is that after a core reset.
 
 .. list-table:: CONTROL, 0x000
    :header-rows: 1
@@ -457,9 +469,9 @@ below is that after a core reset.
 
 A command is finished when its last row has been taken at the ``pred_``
 port. ``IDLE`` counts the bursts left from before a core reset, so it reads
-1 after a reset only once they have returned. At power-on it reads 1. When
-a fill error and a write that clears ``FILL_ERROR`` come at the same edge,
-the bit stays set.
+1 after a reset only once they have returned. At power-on it reads 1. A new
+fill error wins over a clear of ``FILL_ERROR`` at the same edge, and the bit
+stays set.
 
 .. list-table:: PICTURE_SIZE, 0x008
    :header-rows: 1
@@ -546,12 +558,15 @@ Software keeps these rules, which the slice does not check. The picture
 width and height are multiples of 8, as in every HEVC stream. ``ROW_PITCH``
 is at least the width divided by 32, rounded up, because the slice reads
 whole 32-sample line rows. ``PLANE_PITCH`` covers ``ROW_PITCH`` x 64 x
-height bytes. The cache is not invalidated by a register write, so a flush
-is requested whenever the samples behind a slot may have changed, including
-after a write to any RW* register.
+height bytes. A cache tag holds the slot and not the picture, and no
+register write invalidates the cache. Software must therefore request a
+flush after it gives a slot a new picture or writes a base address, a pitch
+or the picture size.
 
-The usual sequence after a reset is to wait for ``STATUS.IDLE``, write the
-RW* registers, and then write ``CONTROL.ENABLE`` = 1.
+After a core reset, software waits until ``STATUS.IDLE`` reads 1, which
+means that the bursts from before the reset have drained. It then writes the
+RW* registers and finally sets ``CONTROL.ENABLE``. An RW* write made before
+``IDLE`` reads 1 ends with ``apb_pslverr``.
 
 Where requests meet
 -------------------
@@ -579,7 +594,7 @@ Where requests meet
      - every access ends with both high and has no effect
      - 0
    * - ``apb_prdata``
-     - 0
+     - 0 at the end of every access
      - 0
 
 Each reset is held low for at least 3 ``pclk`` cycles with both clocks
@@ -612,14 +627,22 @@ edges after it rises.
        until they have.
    * - ``ENABLE`` set while a flush is pending
      - ``cmd_ready`` stays low until the flush is applied.
+   * - ``FLUSH`` written in the cycle a flush is applied
+     - The write wins, so ``FLUSH_PENDING`` stays 1 and a second flush is
+       applied once the slice is drained again. The testbench does not
+       reach this cycle, so the outcome rests on the RTL alone.
    * - RW* write while ``ENABLE`` is 1 or ``IDLE`` is 0
      - The access ends with ``apb_pslverr`` and the register keeps its
        value. A read of the same register succeeds.
    * - APB access during a core reset
      - The access ends at once with ``apb_pslverr``, reads 0 and has no
-       effect. This also holds for an access that begins within 3 ``pclk``
-       cycles after ``core_rst_n`` rises, since the APB side learns of the
-       release through a synchronizer.
+       effect.
+   * - APB access that begins in the first 3 ``pclk`` cycles after
+       ``core_rst_n`` rises
+     - The access may end with ``apb_pslverr``, reading 0 and without
+       effect, or may complete normally. The APB side sees the core reset
+       through a two-flop synchronizer, so it learns of the release up to 3
+       cycles late.
    * - core reset in mid-access
      - The access ends either normally or with ``apb_pslverr``, within 3
        ``pclk`` cycles of ``core_rst_n`` falling. In both cases every
@@ -643,8 +666,8 @@ edges after it rises.
    * - command offered in the first cycle after a core reset
      - It is not accepted, because ``ENABLE`` is 0.
    * - beat offered in the first cycle after a core reset
-     - It is taken. It is discarded if a burst from before the reset is
-       outstanding.
+     - It waits until ``m_axi_rready`` rises. It is then taken, and
+       discarded if a burst from before the reset is outstanding.
    * - both resets together
      - Everything is cleared, the count of outstanding bursts included. The
        fabric must then have no read of the slice outstanding, as at
@@ -652,7 +675,8 @@ edges after it rises.
    * - error response
      - The beat is written and the waiting passes use it. The line is
        invalidated when released, ``FILL_ERROR`` is set and the rows of the
-       block keep their number, order and ``pred_last``.
+       block keep their number, order and ``pred_last``. Only the samples
+       predicted from the line are undefined.
    * - back-pressure on ``pred_ready``
      - The offered row stays stable. Issue stops once the output buffer has
        no free entry beyond the rows in flight, and no row is lost or

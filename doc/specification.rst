@@ -6,8 +6,9 @@ SoC. It predicts the inter blocks of HEVC Main 4:4:4 12-bit streams. It takes
 one command per prediction block, reads the reference samples through its
 own cache, interpolates them with the standard's separable 8-tap and 4-tap
 filters, applies explicit weighted prediction and returns rows of 12-bit
-samples to reconstruction. The SoC carries four slices at 8 filter columns,
-or six at 4, and each covers its share of worst-case bi-prediction at 8K60.
+samples to reconstruction. The slice is built with 4 filter columns, and the
+SoC carries six of them (it would carry four at 8 columns). Each covers its
+share of worst-case bi-prediction at 8K60.
 
 The slice is hardened flat on ASAP7 as the level ``prattle_mc`` and closed at
 943 ps (1.06 GHz) at the SS corner. Its ports, command and output formats,
@@ -70,30 +71,30 @@ Sizes
 ~~~~~
 
 The sizing parameter is ``COLUMNS``, the number of filter columns, held in
-``pmc_pkg``. It is planned at 8 and may be set to 4. A tile is ``COLUMNS``
-samples wide and block widths are multiples of 4, so only 4 and 8 keep tiles
-aligned to blocks. Other values would split an 8-wide block into uneven
-strips. Throughput scales with ``COLUMNS``.
+``pmc_pkg``. The accepted values are 4 and 8, because a tile is ``COLUMNS``
+samples wide and block widths are multiples of 4. Any other value would split
+an 8-wide block into uneven strips. Throughput scales with ``COLUMNS``. The
+slice is built at ``COLUMNS`` = 4.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - item
+     - ``COLUMNS`` = 4, as built
      - ``COLUMNS`` = 8
-     - ``COLUMNS`` = 4
    * - filter columns and weighted-prediction lanes
-     - 8 of each
      - 4 of each
+     - 8 of each
    * - window of a row (``COLUMNS`` + 7)
-     - 15 samples
      - 11 samples
-   * - output row
-     - 8 samples, 96 bits
+     - 15 samples
+   * - output row, ``pred_data`` (12 x ``COLUMNS``)
      - 4 samples, 48 bits
+     - 8 samples, 96 bits
    * - cache banks
      - six ``fakeram7_64x256``
-     - six ``fakeram7_64x256``
+     - the same
    * - cache capacity
      - 16 lines of 32 x 4 samples of each component
      - the same
@@ -103,24 +104,48 @@ strips. Throughput scales with ``COLUMNS``.
    * - output buffer (``OUTPUT_DEPTH``)
      - 12 rows
      - 12 rows
-   * - list-0 hold
-     - 3 x 8 products of 25 bits per lane, 4,800 flip-flops
-     - 2,400 flip-flops
-   * - flip-flops
-     - about 12,000 (planned)
-     - not estimated
-   * - cells, buffers and ties aside
-     - 57,000 to 62,000 (estimated)
-     - about 0.6 of the 8-column count
-   * - standard-cell area with scan, taps and buffers
-     - about 9,000 um2 (estimated)
-     - not estimated
+   * - list-0 hold, 3 x 8 products of 24 bits per lane
+     - 2,304 flip-flops
+     - 4,608 flip-flops
 
-The first synthesis counts the cells at both values, and ``COLUMNS`` is then
-set to the value whose count lies nearer 50,000. With 4 columns at about 0.6
-of the 8-column count N, 4 columns win only when N - 50,000 exceeds
-50,000 - 0.6 N, that is above N = 62,500 cells. The specification's limits
-allow at most 100,000 cells.
+``COLUMNS`` was chosen from the first synthesis of the whole RTL, run r01,
+which counted both values. The rule was to take the value whose count of
+logic cells lies nearer 50,000. The plan estimated 57,000 to 62,000 cells at
+8 columns, about 12,000 flip-flops and about 9,000 um2, and put 4 columns at
+about 0.6 of the 8-column count N. With that ratio, 4 columns win only when
+N - 50,000 exceeds 50,000 - 0.6 N, that is above N = 62,500 cells.
+
+.. list-table:: First synthesis, run r01
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - ``COLUMNS`` = 4
+     - ``COLUMNS`` = 8
+   * - logic cells, buffers and ties aside, whole top mapped as one module
+     - 49,813
+     - 81,139
+   * - the same, datapath units mapped one by one
+     - 44,575
+     - 71,202
+   * - flip-flops
+     - 8,307
+     - 12,848
+   * - clock gates
+     - 275
+     - 428
+   * - flip-flops behind clock gates
+     - 97.1%
+     - 98.1%
+   * - cell area without banks, before scan
+     - 6,671 um2
+     - 10,747 um2
+
+The estimate was wrong at 8 columns. A filter column with its lane takes
+about 6,600 logic cells ((71,202 - 44,575) / 4), where the plan assumed about
+3,500. The 8-column count lies above 62,500 in both mappings, so 4 columns
+were taken by the plan's own rule, 187 cells from 50,000. The
+specification's limits allow at most 100,000 cells.
 
 Processing order
 ----------------
@@ -128,7 +153,7 @@ Processing order
 A block of W x H samples (W and H multiples of 4, from 4 to 64) is cut into
 tiles of ``COLUMNS`` x 8 samples, taken in raster order. At 8 columns a width
 with W mod 8 = 4 ends in a 4-wide tile and a height with H mod 8 = 4 ends in
-a 4-tall tile. At 4 columns every tile is 4 wide.
+a 4-tall tile. At 4 columns, as built, every tile is 4 wide.
 
 Within a tile, a uni-predicted block runs one pass for each component from
 list 0. A bi-predicted block runs the three list-0 passes and then the three
@@ -141,7 +166,7 @@ for components 1 and 2. The pass length does not depend on the fractions.
    :widths: 40 20 20 20
 
    * - prediction
-     - component 0
+     - component 0, 8 columns
      - all components, 8 columns
      - all components, 4 columns
    * - uni-predicted
@@ -153,12 +178,15 @@ for components 1 and 2. The pass length does not depend on the fractions.
      - 74
      - 148
 
+At 4 columns an 8-wide block is two tiles, so every count doubles. The
+measured figures are given in section *Targets and measurement*.
+
 The order is list-major because of the cache. One window covers up to 10
 lines. The list-0 and list-1 windows of one tile can cover 20, which is more
 than the 16 lines held. The three components share one tag set, so the three
 passes of one list read the same lines and at most 10 must be held at once.
 The cost is a hold buffer of 3 x 8 list-0 products in each weighted
-prediction lane.
+prediction lane, one for each component and tile row.
 
 Output rows leave on the last list's passes in the order tile, component,
 row. The last row of the block is the last row of component 2 in the last
@@ -253,9 +281,10 @@ Each lane multiplies the 16-bit offset sample v by w and adds the rest as
 one constant per pass, because p w = v w + 8192 w. The constants are
 8192 w0 + 2^(s-1) + (o0 << s) for a uni-predicted pass and
 8192 (w0 + w1) + ((o0 + o1 + 1) << s) for a list-1 pass. A list-0 pass of a
-bi-predicted block stores v w0 (25 bits) in the hold buffer and emits
-nothing. The list-1 pass adds the held product to v w1 and the constant,
-shifts by s + 1 and clips. The sums fit in 26 signed bits.
+bi-predicted block stores v w0 in the hold buffer and emits nothing. Its
+magnitude is at most 25,085 x 256 = 6,421,760, below 2^23, so the held
+product takes 24 bits. The list-1 pass adds the held product to v w1 and
+the constant, shifts by s + 1 and clips. The sums fit in 26 signed bits.
 
 Reference cache
 ---------------
@@ -282,9 +311,10 @@ by one tag of 23 bits, {slot, y >> 2, x >> 5}, taken after clamping, shared
 by the three components because they sit at the same positions in 4:4:4.
 The 16 lines are fully associative.
 
-A window of 15 columns and 15 rows covers at most 2 lines across and 5 line
-rows down, so at most 10 lines. The 4-tap passes read a subset of the
-component-0 rows, so every pass of one list reads the same lines.
+A window of at most 15 columns (``COLUMNS`` + 7) and 15 rows covers at most
+2 lines across and 5 line rows down, so at most 10 lines. The 4-tap passes
+read a subset of the component-0 rows, so every pass of one list reads the
+same lines.
 
 Banks
 ~~~~~
@@ -307,11 +337,15 @@ Fills
 A line is filled by 12 bursts of two 256-bit beats, one burst for each
 component and line row, issued together in the order component 0, 1, 2 and
 within each component row 0 to 3. The first beat goes to the even bank and
-the second to the odd bank. A line counts as present once all 24 beats are written.
-Every burst uses one AXI ID, so data returns in request order and a queue of
-the outstanding bursts gives each beat its bank, word and line. The queue
-holds ``BURSTS`` entries, set in ``pmc_pkg``. The bursts, their fixed fields
-and addresses are specified in *Prattle-MC interface*.
+the second to the odd bank. A line counts as present once all 24 beats are
+written, so after a miss a row waits for the whole line, even when its own
+line row has already arrived. The read master offers at most one burst
+every other cycle, which matches the two beats of a burst. Every burst uses
+one AXI ID, so data returns in request order and a queue of the outstanding
+bursts gives each beat its bank, word and line. The queue holds ``BURSTS`` =
+16 entries, set in ``pmc_pkg``, and no more bursts are outstanding. The
+bursts, their fixed fields and addresses are specified in *Prattle-MC
+interface*.
 
 A beat is registered at the port and written to its bank on the second edge
 after capture. Stage A sees the registered beat's bank and holds back any
@@ -338,9 +372,11 @@ More than 16 lines
 
 When the two windows of a bi-predicted tile need more than 16 lines, the
 list-1 lines that do not fit are requested when the last list-0 pass has
-issued its last row and released its lines. The tile waits for them. This
-happens in about one misaligned bi-predicted tile in seven between two
-pictures. Every cycle in which issue waits for a line is counted in
+issued its last row and released its lines. The tile waits for them. It
+takes both windows spanning two line columns and one of them spanning five
+line rows. With vectors spread evenly that is about one bi-predicted tile in
+fourteen at 4 columns, where the window is 11 samples wide, and one in seven
+at 8. Every cycle in which issue waits for a line is counted in
 ``MISS_STALL_CYCLES``. The stated throughput holds for tiles whose lines
 fit.
 
@@ -348,11 +384,11 @@ Flush and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A flush invalidates every line. It is applied once the commands already
-accepted have finished and no fill is outstanding. Configuration writes do
-not invalidate lines, so software requests a flush whenever the samples
-behind a slot may have changed, including after a change of any base
-address, pitch or the picture size. A core reset also invalidates every
-line.
+accepted have finished and no fill is outstanding. A tag holds the slot and
+not the picture, and configuration writes do not invalidate lines. Software
+must therefore request a flush after it gives a slot a new picture or
+changes a base address, a pitch or the picture size. A core reset also
+invalidates every line.
 
 Errors
 ~~~~~~
@@ -384,7 +420,8 @@ issued at edge 10.
    * - Q
      - 0
      - command queue
-     - command registered at the accepting edge
+     - command registered at the accepting edge, with the window sums of
+       its first group when the queue head is empty
    * - D
      - 1
      - command queue
@@ -423,10 +460,26 @@ issued at edge 10.
      - output
      - buffer write, ``pred_valid`` rises
 
-The first ``pred_valid`` of the block is therefore sampled high 21 edges
-after the accepting edge. The bound in the specification's limits is 24.
-The 7 rows of history are inherent, so the three spare cycles are the
-budget for any other stage that timing forces to split.
+``pred_valid`` of the first row is therefore set at edge 20, as the
+testbench measures, and the bound in the specification's limits is 24. The
+7 rows of history are inherent, so the four spare cycles are the budget for
+any other stage that timing forces to split.
+
+Three control paths that failed unplaced timing in run r01 are cut:
+
+* The window sums of a group (block position plus tile offset plus the
+  integer vector, for both ends of the window in x and y) are registered
+  before the group is loaded at stage D. A command that arrives at an empty
+  queue head brings the sums of its first group from the command port at
+  stage Q, so the first row still issues at edge 3. For every later group
+  the sums are formed in the cycle after the previous group load.
+* The line address and each burst address are added in registered halves,
+  the low 16 bits of the 64-byte address in one cycle and the carry into the
+  upper bits in the next. A burst is held back while its carry is pending,
+  which costs nothing because bursts leave at most every other cycle.
+* ``MISS_STALL_CYCLES`` counts in two 16-bit halves, and its saturation is
+  a registered flag set one count ahead, so no 32-bit compare drives its
+  clock gate.
 
 The datapath never stalls. The sequencer issues a row only when the lines
 it reads are present, when no fill beat is due to write one of its banks at
@@ -437,7 +490,8 @@ no stall enable is broadcast to the columns.
 
 The output buffer holds ``OUTPUT_DEPTH`` = 12 rows, the 10 stages from I to
 O plus 2, so a stream with ``pred_ready`` held high never waits for a
-credit.
+credit. The last of the 12 entries is the output register that drives
+``pred_data``.
 
 Clock gating and operand isolation
 ----------------------------------
@@ -446,9 +500,9 @@ Every pipeline and data register is clocked through a ``pmc_clock_gate``
 whose enable is the valid bit of the stage before it, in the same lane. The
 hold buffer is gated by the write of a list-0 pass, the history by the row
 valid bit and the configuration by its register write. Only control state,
-valid bits, credits and synchronizers run on the free clock, so at least 90%
-of the flip-flops sit behind a gate. The test enable of every gate is
-``scan_en``.
+valid bits, credits and synchronizers run on the free clock. Run r01 counts
+97.1% of the flip-flops behind a gate, against at least 90% in the
+specification's limits. The test enable of every gate is ``scan_en``.
 
 Fractions, filter selection and weights travel with the row, one copy per
 lane, so no broadcast reaches a column in the cycle that uses it.
@@ -460,7 +514,7 @@ pass does not use at their last value:
   rows of the vertical filter in a 4-tap pass,
 * every product at a full-sample position,
 * the upper four lanes, filters and multipliers included, in a 4-wide tile
-  at 8 columns.
+  at 8 columns (at 4 columns every tile fills the lanes).
 
 The isolation enables are decoded at stage D and registered in each lane
 one stage ahead of the logic they hold, so they settle early in the cycle.
@@ -515,8 +569,9 @@ both clocks run at 100 MHz. The design is fully scanned on 16 chains,
 ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 holds the ``pclk``
 flip-flops alone, so no chain mixes clocks and no lockup latch is needed.
 Chains 0 to 14 hold the ``core_clk`` flip-flops, balanced to within one
-flip-flop, about 800 each (planned). The RTL declares the scan ports and
-ties ``scan_out`` low, and the flow swaps and stitches the flip-flops. The
+flip-flop, about 550 each for the 8,307 flip-flops of run r01. The RTL
+declares the scan ports and ties ``scan_out`` low, and the flow swaps and
+stitches the flip-flops. The
 eight flip-flops of the four reset synchronizers are asynchronously reset
 cells without a scan version in the library, and they stay off the chains.
 
@@ -602,8 +657,11 @@ Floorplan
 
 The outline is set at RTL freeze from the placed cell and macro area at 54%
 of the core area outside the keep-out, and fixed from then on. The figures
-below treat core and die as one rectangle, with the origin at the
-south-west corner.
+below are still derived from the pre-RTL estimate of the cell area at 8
+columns. At RTL freeze the same derivation is redone with the cell area of
+the placed run, and the outline, the keep-out and the bump counts will follow
+that run. The figures treat core and die as one rectangle, with the origin at
+the south-west corner.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -611,7 +669,7 @@ south-west corner.
 
    * - item
      - figure
-   * - standard cells, with scan, taps and buffers (estimated)
+   * - standard cells, with scan, taps and buffers (pre-RTL estimate)
      - about 9,000 um2
    * - six banks of 33.25 x 46.8 um
      - 9,340 um2
@@ -627,11 +685,10 @@ south-west corner.
        does
      - about 51%
 
-The outline is a planned figure, to be fixed at RTL freeze. The project's
-own script measures utilization outside the keep-out. The keep-out is
-reserved for the SoC's process and thermal monitor, and carries a placement
-blockage and a routing blockage on every layer the block uses, M8 and M9
-included.
+The project's own script measures utilization outside the keep-out. The
+keep-out is reserved for the SoC's process and thermal monitor, and carries
+a placement blockage and a routing blockage on every layer the block uses,
+M8 and M9 included.
 
 The six banks form a block in the north-west corner, flush with the north
 edge, in two rows of three. Each column holds one component, with its even
@@ -639,9 +696,9 @@ bank in the north row and its odd bank in the south row. The block is 93.6
 um tall and reaches down to about y = 61 um. A bank's pins all lie on one
 46.8 um edge, on M4. The banks of component 0 are mirrored to face east and
 those of component 1 face west, so the two columns face each other across a
-shared channel, planned at about 10 um. The banks of component 2 are
-mirrored to face east, toward the aligner. Over a bank only M5 to M7 carry
-signals, and M6 is the only horizontal one.
+shared channel, 14 um wide in the floorplan script. The banks of component 2
+are mirrored to face east, toward the aligner. Over a bank only M5 to M7
+carry signals, and M6 is the only horizontal one.
 
 The component select is AND-OR gating placed in the shared channel on the
 12 live bits of each sample, so 2 x 16 x 12 = 384 read bits leave the
@@ -651,13 +708,13 @@ read data register and drives the fill bus, which reaches the channels on
 M6 over the banks. The aligner sits east of the bank block and completes
 the select with the third column.
 
-The lanes are eight horizontal bands below the keep-out, east of the
-aligner. Each band runs west to east through its horizontal column,
-vertical column and weighted-prediction lane to the output buffer at the
-east edge. The command queue, cache tags, AXI address channel,
-configuration and APB slave sit in the south-west, below the banks. The
-floorplan script places the banks, the keep-out and the pins. The unit
-regions are the placement intent, checked in the placed design.
+The lanes are horizontal bands below the keep-out, east of the aligner, one
+for each column, so four bands at 4 columns. Each band runs west to east
+through its horizontal column, vertical column and weighted-prediction lane
+to the output buffer at the east edge. The command queue, cache tags, AXI
+address channel, configuration and APB slave sit in the south-west, below
+the banks. The floorplan script places the banks, the keep-out and the pins.
+The unit regions are the placement intent, checked in the placed design.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -676,8 +733,8 @@ regions are the placement intent, checked in the placed design.
      - 283
      - M4
    * - east, below the keep-out
-     - ``pred_``
-     - 99
+     - ``pred_``, 48 data bits at 4 columns
+     - 51
      - M4
    * - south
      - ``apb_``, ``scan_``, clocks and resets, the clocks at the middle
@@ -693,10 +750,11 @@ the banks' power pins on M4, and a mesh on M8 and M9 that carries power
 only.
 
 The static drop is at most 2% of the 0.7 V typical supply, 14 mV, on each
-rail, at the power of the full-load workload with each bank counted at 3
-mW. The 18 mW of the bank block over its 9,340 um2 is about 1.9 W/mm2, so
-the drop peaks there. Fed at one point per bump at a 50 um pitch, the drop
-near the bank block is estimated at about 3.2%. The grid is therefore fed as it will be in the SoC:
+rail, at the power of the full-load workload with each bank counted at 3 mW.
+The 18 mW of the bank block over its 9,340 um2 is about 1.9 W/mm2, so the
+drop peaks there. Fed at one point per bump at a 50 um pitch, the drop near
+the bank block is estimated at about 3.2%. The grid is therefore fed as it
+will be in the SoC:
 
 * the bumps of each rail lie on a 50 um grid, VDD at (25 + 50 i, 25 + 50 j)
   um and VSS at (50 + 50 i, 50 + 50 j) um,
@@ -705,8 +763,9 @@ near the bank block is estimated at about 3.2%. The grid is therefore fed as it 
 * at least one bump of each rail lies over the bank block,
 * the bumps that fall on the keep-out are the SoC's and are not used.
 
-This gives 14 VDD and 11 VSS bumps, of which 6 VDD and 4 VSS lie over the
-bank block. The M9 straps are pitched so that at least two straps of each
+On the planned outline this gives 14 VDD and 11 VSS bumps, of which 6 VDD
+and 4 VSS lie over the bank block. The M9 straps are pitched so that at
+least two straps of each
 rail cross every footprint. The drop is a planned figure until the static
 analysis of the routed design.
 
@@ -726,56 +785,60 @@ testbench runs on the final netlist with extracted parasitics.
    * - full
      - ``+test=workload``
      - a sustained stream of bi-predicted 8 x 8 blocks with their lines
-       cached, one block every 74 cycles
+       cached, one block every 148 cycles at 4 columns
    * - idle
      - ``+test=idle``
      - enable bit set, no commands, ``pred_ready`` high, clock running
    * - half
      - ``+test=half_load``
      - uni-predicted 8 x 8 blocks with their lines cached, one command every
-       74 cycles, so the filters are busy half the time
+       two block times (148 cycles at 4 columns), so the filters are busy
+       half the time
 
 Idle power must be at most 15% of full load and half-load power at most
 60%. Idle power is the clock trunk down to the gates, the flip-flops that
 are not gated and leakage, so it rests on the gated share and on the
 flavour mix. Cells are swapped to slower flavours where slack allows,
 because SLVT leakage weighs on the idle ratio. The share of flip-flops
-behind a clock gate, at least 90%, is counted on the final netlist. All
-three figures are planned until measured, and are reported with the runs
-that produced them.
+behind a clock gate, at least 90%, is counted on the final netlist. The two
+power ratios are planned until measured, and all three figures are reported
+with the runs that produced them.
 
 Targets and measurement
 -----------------------
 
 The testbench prints these lines, from which the goals of the
-specification's limits are read.
+specification's limits are read. The measured figures are those of sign-off
+run so3 (commit 919ce7a), in which every testbench run passes. The two
+block-cycle figures scale to 74 and 37 at 8 columns, against 90 and 45.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 42 15 15
+   :widths: 26 40 17 17
 
    * - line
      - meaning
-     - planned
+     - measured
      - limit
    * - ``FIGURE bi_block_cycles N``
      - mean cycles between the last rows of consecutive bi-predicted 8 x 8
        blocks, all components, sustained, lines cached
-     - 74
+       (``+test=workload``)
+     - 148
      - 90 at 8 columns
    * - ``FIGURE uni_block_cycles N``
-     - the same for uni-predicted blocks
-     - 37
+     - the same for uni-predicted blocks (``+test=uni_stream``)
+     - 74
      - 45 at 8 columns
    * - ``FIGURE first_row_cycles N``
      - edges from the accepting edge of a uni-predicted command, lines
-       cached and the slice idle, to the first edge that samples
-       ``pred_valid`` high
-     - 21
+       cached and the slice idle, to the edge that sets ``pred_valid``
+       (``+test=latency``)
+     - 20
      - 24
    * - ``FIGURE filter_columns N``
      - the value of ``COLUMNS``
-     - 8
+     - 4
      -
 
 The block-cycle limits are scaled to 8 columns by N x ``COLUMNS`` / 8. A

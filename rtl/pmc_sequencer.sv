@@ -571,9 +571,10 @@ module pmc_sequencer
       status_idle <= 1'b0;
       miss_stall <= 1'b0;
     end else begin
+      // a flush written in the cycle the last one is applied is served again
       if (flush_apply) begin
         flush_served <= 1'b1;
-      end else if (!config_flush_request) begin
+      end else if (flush_done || !config_flush_request) begin
         flush_served <= 1'b0;
       end
       flush_done <= flush_apply;
