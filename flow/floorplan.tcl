@@ -73,11 +73,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # Cut the rows short of the keep-out, so that no tap or rail lands in it.
-# A row whose top edge meets the keep-out is cut too, as its rail would.
+# A row whose top edge meets the keep-out is cut too, as its rail would. The
+# comparison allows for rounding, since the edge is a product of the outline.
 set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[ord::dbu_to_microns [$box yMax]] < $keepout_bottom} {
+  if {[ord::dbu_to_microns [$box yMax]] < $keepout_bottom - 0.001} {
     continue
   }
   lassign [$row getOrigin] x y

@@ -29,3 +29,13 @@ stage did not produce the figure.
      - ``-``
      - 10,747 (8), 6,671 (4)
      - `r01 column count <r01_column_count.rst>`_
+   * - r02
+     - 54ec45d
+     - placement
+     - +3.8
+     - 0
+     - +8.7 (fast)
+     - 0
+     - ``-``
+     - 7,460
+     - `r02 first placement <r02_first_placement.rst>`_
