@@ -24,3 +24,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
+
+# The scan ports idle in func, but keep their delays there so that their
+# hold checks remain; they take the shift budget against their chain's clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
