@@ -70,7 +70,7 @@ model-test:
 # The function checks need only the sources, so they run beside the flow.
 .PHONY: ci-function ci-layout
 ci-function:
-	signoff run signoff/prattle_mc.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run signoff/prattle_mc.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 ci-layout: check-floorplan early
 

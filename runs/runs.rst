@@ -39,3 +39,13 @@ stage did not produce the figure.
      - ``-``
      - 7,460
      - `r02 first placement <r02_first_placement.rst>`_
+   * - r03
+     - 5291e49
+     - placement
+     - +7.6
+     - 0
+     - +9.9 (fast)
+     - 0
+     - ``-``
+     - 7,456
+     - `r03 placement at the sized outline <r03_placement_at_outline.rst>`_
