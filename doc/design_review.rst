@@ -129,8 +129,10 @@ reviewed the same way and added here.
      - serious
      - The component select is AND-OR gating in the shared channel on the
        12 live bits, leaving 384 read bits and a 192-bit fill bus.
-     - placed and routed runs (congestion at the bank block)
-     - pending until the placed and routed runs
+     - global route of the placed runs r02 and r03 (congestion at the bank
+       block), then the routed run
+     - no overflow and no congested tile near the banks at global route
+       (r03); detailed routing pending
    * - B2
      - Fed at one point per bump at a 50 um pitch, with the banks at about
        1.9 W/mm2, the drop near the bank block is about 3.2%, above 2%.
@@ -147,7 +149,8 @@ reviewed the same way and added here.
      - Stages are planned against 750 and 705 ps, and weighted prediction
        takes three stages, for a first row 20 cycles after accept.
      - placed timing at SS
-     - pending, recorded in the runs table
+     - +7.6 ps at placement with ideal clocks (r03); clock tree and routing
+       pending
    * - B4
      - The named registers come to about 10,800 flip-flops, about 12,000
        with control, which puts the design at 57,000 to 62,000 cells.
@@ -161,10 +164,11 @@ reviewed the same way and added here.
      - An outline of 225 x 150 um is not 54% by either reading of
        utilization.
      - minor
-     - At 54% of the core outside the keep-out the outline is about 232 x
-       155 um, measured by the project's own script.
+     - The outline is derived from the placed area at 54% of the core
+       outside the keep-out, 230.04 x 153.36 um at 4 columns, and measured
+       by the project's own script.
      - the floorplan script ``flow/floorplan.tcl`` and the check
        ``scripts/check_floorplan.py``
-     - pending until the placed run
+     - passed, r03 (52.4%); fixed at RTL freeze
 
 A pending row changes to passed, with its run, once that run passes.

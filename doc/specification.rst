@@ -656,12 +656,12 @@ Floorplan
 ---------
 
 The outline is set at RTL freeze from the placed cell and macro area at 54%
-of the core area outside the keep-out, and fixed from then on. The figures
-below are still derived from the pre-RTL estimate of the cell area at 8
-columns. At RTL freeze the same derivation is redone with the cell area of
-the placed run, and the outline, the keep-out and the bump counts will follow
-that run. The figures treat core and die as one rectangle, with the origin at
-the south-west corner.
+of the core area outside the keep-out, and fixed from then on. Until then it
+is derived in ``flow/floorplan.tcl`` from the placed cell area of the last
+placement run (run r02, 7,460 um2 with scan, taps and hold buffers). The
+script grows a 3:2 die in steps of 2.16 um of height, which keeps the banks'
+pins on M4 tracks, and takes the smallest outline whose utilization outside
+the keep-out is at most 54%. The core is one step (2.16 um) inside the die.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -669,21 +669,22 @@ the south-west corner.
 
    * - item
      - figure
-   * - standard cells, with scan, taps and buffers (pre-RTL estimate)
-     - about 9,000 um2
+   * - standard cells, with scan, taps and buffers (run r02)
+     - 7,460 um2
    * - six banks of 33.25 x 46.8 um
-     - 9,340 um2
-   * - placed area at 54% (18,340 / 0.54)
-     - 33,960 um2
-   * - core with the 5% keep-out added (33,960 / 0.95)
-     - 35,750 um2
-   * - 3:2 rectangle, sqrt(1.5 x 35,750) by two thirds of that
-     - about 232 x 155 um
-   * - keep-out, north-east corner, 20% x 25%
-     - 46.4 x 38.75 um
-   * - utilization counting the keep-out as core, as the sign-off command
-       does
-     - about 51%
+     - 9,337 um2
+   * - die, 3:2
+     - 230.04 x 153.36 um
+   * - core outside the keep-out
+     - 32,055 um2
+   * - keep-out, north-east corner, 20% x 25% of the die
+     - 46.0 x 38.3 um
+   * - utilization outside the keep-out (run r03)
+     - 52.4%
+
+The next smaller step would put utilization above 54%, so 52.4% is the
+nearest that the step allows. The sign-off command counts the keep-out as
+core and reads a lower utilization.
 
 The project's own script measures utilization outside the keep-out. The
 keep-out is reserved for the SoC's process and thermal monitor, and carries
@@ -713,8 +714,9 @@ for each column, so four bands at 4 columns. Each band runs west to east
 through its horizontal column, vertical column and weighted-prediction lane
 to the output buffer at the east edge. The command queue, cache tags, AXI
 address channel, configuration and APB slave sit in the south-west, below
-the banks. The floorplan script places the banks, the keep-out and the pins.
-The unit regions are the placement intent, checked in the placed design.
+the banks. The floorplan script places the banks, the keep-out and the pins. The
+units are not fenced, so their regions above are the intent that the data
+flow gives, and the placer puts the logic by its connections.
 
 .. list-table:: Pins
    :header-rows: 1
