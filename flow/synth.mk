@@ -10,7 +10,14 @@ SYNTH_NETLIST := $(SYNTH_WORK)/results/asap7/prattle_mc/base/1_2_yosys.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# Synthesis reruns when the content of its inputs changes. The stamp is
+# rewritten only then, so its date follows the content, not the checkout.
+$(SYNTH_WORK)/synth.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_WORK)/synth.stamp
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 # cell count at both column counts

@@ -62,7 +62,9 @@ set from the placed area of r02 and will be fixed at RTL freeze.
 | `make synth-count` | synthesis at 8 and at 4 columns, with cell counts |
 | `make place` | synthesis, floorplan, grid, scan, global placement, chains, repair and detailed placement, each stage saved in `build/flow/` |
 
-The test command is `make ci`; `.ci/run` installs pytest and calls it.
+The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
+clean clone of commit cc02b56 (run ci2) it took 19 minutes on 15 cores, with
+the function checks running beside the flow.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenSTA, Yosys with its
