@@ -47,6 +47,11 @@ clone of the commit given. Slack at placement is with ideal clocks.
 | half-load power over full load | at most 60% | not run | |
 | sign-off (`SIGNOFF PASS`) | whole run | not run: no routed database yet | |
 
+The bench's twelve runs take 57 s together in the sign-off command's build
+(run ci2), over the 40 s that the command asks for so that gate simulation
+and mutants stay short. The two random runs take 27 s of it; the filter
+columns' carry-save trees dominate the simulation time in Verilator.
+
 Open: the clock tree, routing, GDS, parasitics, the whole sign-off run,
 IR drop, power and the project's own scripts for idle and half-load power,
 the four-state simulation and the scan shift simulation. The outline is
