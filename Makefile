@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM = offscreen
 
 -include flow/synth.mk
 
-.PHONY: synth floorplan pdn scan global_place chains place ci-flow check-floorplan early bench model-test ci FORCE
+.PHONY: synth floorplan pdn scan global_place chains place cts ci-flow check-floorplan early bench model-test ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -23,6 +23,7 @@ scan: $(FLOW_DIR)/scan.odb
 global_place: $(FLOW_DIR)/global_place.odb
 chains: $(FLOW_DIR)/chains.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
 
 ci-flow: chains
 
@@ -33,6 +34,7 @@ scan_inputs = flow/scan.tcl $(FLOW_DIR)/pdn.odb
 global_place_inputs = flow/global_place.tcl flow/timing.tcl $(FLOW_DIR)/scan.odb $(SDC)
 chains_inputs = flow/chains.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/global_place.odb $(SDC)
 place_inputs = flow/place.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/chains.odb $(SDC)
+cts_inputs = flow/cts.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/place.odb $(SDC)
 
 # A stage reruns when the content of its inputs or its settings change. The
 # stamp is rewritten only then, so its date follows the content, not the
@@ -48,6 +50,7 @@ $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/scan.odb
 $(FLOW_DIR)/chains.stamp: $(FLOW_DIR)/global_place.odb
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/chains.odb
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.stamp
 	/usr/bin/time -f "$* %e s %M kB" -o $(FLOW_DIR)/logs/$*.time \

@@ -49,3 +49,13 @@ stage did not produce the figure.
      - ``-``
      - 7,456
      - `r03 placement at the sized outline <r03_placement_at_outline.rst>`_
+   * - r04
+     - 5291e49 and the stage script
+     - clock tree
+     - -74.5
+     - -4,745
+     - +7.8 (fast)
+     - ``-``
+     - ``-``
+     - 8,195
+     - `r04 first clock tree <r04_first_clock_tree.rst>`_
