@@ -52,7 +52,11 @@ The bench's twelve runs take 57 s together in the sign-off command's build
 and mutants stay short. The two random runs take 27 s of it; the filter
 columns' carry-save trees dominate the simulation time in Verilator.
 
-Open: the clock tree, routing, GDS, parasitics, the whole sign-off run,
+A first clock-tree stage (`make cts`, run r04) meets hold at both corners
+but misses setup by 74.5 ps at SS on the flow's own `scan_en` paths into
+the `pclk` clock gates; it is not part of `make ci`.
+
+Open: setup after the clock tree, routing, GDS, parasitics, the whole sign-off run,
 IR drop, power and the project's own scripts for idle and half-load power,
 the four-state simulation and the scan shift simulation. The outline is
 set from the placed area of r02 and will be fixed at RTL freeze.
@@ -68,8 +72,9 @@ set from the placed area of r02 and will be fixed at RTL freeze.
 | `make place` | synthesis, floorplan, grid, scan, global placement, chains, repair and detailed placement, each stage saved in `build/flow/` |
 
 The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
-clean clone of commit cc02b56 (run ci2) it took 19 minutes on 15 cores, with
-the function checks running beside the flow.
+clean clone with an empty home folder it passed in 19 minutes on 15 cores
+(runs ci2 on commit cc02b56 and ci3 on 65e59cf), with the function checks
+running beside the flow.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenSTA, Yosys with its
