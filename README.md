@@ -19,12 +19,13 @@ produced the figures below are recorded in `runs/`.
 ## Status
 
 The design is not signed off. The RTL, its bench and the flow through
-placement are in place; the clock tree, routing, GDS and the whole
-sign-off run have not been done yet.
+placement are in place, and a clock-tree stage has had a first run;
+routing, GDS and the whole sign-off run have not been done yet.
 
-The figures come from the runs named beside them: r01 to r03 are recorded
-in `runs/`, and ci1 and cov1 are runs of the sign-off command on a clean
-clone of the commit given. Slack at placement is with ideal clocks.
+The figures come from the runs named beside them: r01 to r04 are recorded
+in `runs/`, ci1 is a run of the sign-off command on a clean clone of the
+commit given, and cov1 a run in the work tree at that commit. Slack at
+placement is with ideal clocks.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -65,11 +66,12 @@ set from the placed area of r02 and will be fixed at RTL freeze.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement and chain stitching, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the checks of every landing: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and chain stitching, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | the twelve bench runs through the sign-off command |
 | `make model-test` | the reference model's own tests |
 | `make synth-count` | synthesis at 8 and at 4 columns, with cell counts |
 | `make place` | synthesis, floorplan, grid, scan, global placement, chains, repair and detailed placement, each stage saved in `build/flow/` |
+| `make cts` | the clock trees and the repair after them, on the placed database |
 
 The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
 clean clone with an empty home folder it passed in 19 minutes on 15 cores
