@@ -56,14 +56,151 @@ detailed_placement
 # The root drives the trunk across the core, so it is the largest buffer.
 # The trunk and branches pick from three sizes, so that a short branch does
 # not take a BUFx12. This cut skew by a further 15 ps (r10 tree probes).
+# Leaf clusters span at most 30 um, and long branches get a buffer every
+# 40 um: unbuffered, a 123 um branch to the east port registers took 98 ps
+# in r10 and clocked 14 of them 57 ps after the mean at SS. In run r11 the
+# port registers came within -22 to +36 ps of the mean at SS, and skew fell
+# from 104 to 86 ps.
+set clock_buffer_leaf [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clock_buffer_small [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set instances_before_tree [llength [$block getInsts]]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 40 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set tree_buffers [expr {[llength [$block getInsts]] - $instances_before_tree}]
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# leaf spans
+# The clock-pin limit is 60 ps at TT. The placement estimate lumps a clock
+# net's wire, so it does not see the slew that a long leaf net loses: in run
+# r11 a 113 um leaf net of u_aligner.lower_clk, driven by a BUFx24, gave
+# 13.6 ps in the estimate and 68.3 ps at TT once routed. Of the routed leaf
+# nets that span 60 um or less (sinks and driver, half perimeter), none
+# gave more than 35.1 ps at TT (r11, 1,506 clock nets). A net that feeds
+# clock pins and spans more is cut in two along its longer side, and each
+# half is driven from its own centre. Behind a tree buffer, the buffer moves
+# to the centre of one half and a twin on the same input net drives the
+# other, so the sinks keep their level. Behind a clock gate, a BUFx8 (up to
+# eight sinks) or a BUFx12 at each half's centre hangs on the gate's
+# output. Cutting by distance from the driver instead left nets whose far
+# half lay on both sides of the driver, and they stayed long (tree trials
+# on r10's placement).
+set leaf_span_limit 60
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc feeds_clock_pins {net} {
+  foreach iterm [clock_sinks $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc long_leaf_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [llength [clock_sinks $net]] > 0
+        && [feeds_clock_pins $net] && [net_span $net] > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+# sinks as {x y iterm}, and their centre
+proc sink_points {iterms} {
+  return [lmap iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    list [$box xMin] [$box yMin] $iterm
+  }]
+}
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
+}
+proc place_at {inst centre} {
+  $inst setLocation {*}$centre
+  $inst setPlacementStatus PLACED
+}
+set leaf_splits 0
+set leaf_nets_split {}
+proc new_leaf_buffer {master input_net points} {
+  global block leaf_splits
+  set net [odb::dbNet_create $block clkleaf_net_$leaf_splits]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master clkleaf_$leaf_splits]
+  incr leaf_splits
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach point $points {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at $buffer [centre_of $points]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set long_nets [long_leaf_nets $leaf_span_limit]
+  if {[llength $long_nets] == 0} {
+    break
+  }
+  foreach net $long_nets {
+    lappend leaf_nets_split [format "%s (%.0f um)" [$net getName] [net_span $net]]
+    set driver_inst [[$net getFirstOutput] getInst]
+    set points [sink_points [clock_sinks $net]]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lrange $points 0 [expr {$half - 1}]]
+    set second [lrange $points $half end]
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      # one sink: the buffer moves to it
+      if {[llength $first] > 0} {
+        new_leaf_buffer [$driver_inst getMaster] [[$driver_inst findITerm A] getNet] $first
+      }
+      place_at $driver_inst [centre_of $second]
+    } else {
+      foreach part [list $first $second] {
+        if {[llength $part] > 0} {
+          new_leaf_buffer [expr {[llength $part] <= 8 ? $clock_buffer_small : $clock_buffer_leaf}] $net $part
+        }
+      }
+    }
+  }
+  detailed_placement
+}
+set long_after [llength [long_leaf_nets $leaf_span_limit]]
+puts "leaf splits $leaf_splits, leaf nets over $leaf_span_limit um after them $long_after"
+estimate_parasitics -placement
 
 # bank branch
 # Each bank clock pin loads 25 fF, so every bank gets a buffer at its pin,
@@ -223,6 +360,7 @@ foreach corner {slow fast} {
     [expr {$flop_mean - [tcl::mathfunc::max {*}$times]}] [expr {$flop_mean - [tcl::mathfunc::min {*}$times]}]]
 }
 puts $summary "bank tap [$tap_net getName]"
+puts $summary "leaf splits $leaf_splits, leaf nets over $leaf_span_limit um after them $long_after; split: [join $leaf_nets_split {, }]"
 puts $summary "clock buffers $tree_buffers and [expr {[llength $bank_pins] + 1}] for the banks, hold buffers $hold_buffers ($hold_classes)"
 
 # utilization over the core outside the keep-out

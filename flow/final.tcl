@@ -96,6 +96,9 @@ foreach {corner side} {slow max slow min fast max fast min} {
 foreach line [clock_tree_lines] {
   puts $summary $line
 }
+# The clock-pin limit is 60 ps at TT; SS reads 6 to 14% above TT, so the
+# SS figure here bounds it from above.
+puts $summary "SS [clock_pin_slew_line 60]"
 close $summary
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/final_hold.rpt

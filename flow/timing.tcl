@@ -185,3 +185,44 @@ proc clock_tree_lines {} {
   }
   return $lines
 }
+
+# clock-pin slews
+# The worst slew, in ps and over the corners read, at every register and
+# bank clock pin on a clock net; clock gates and tree buffers are left out.
+# Keyed by the odb pin.
+proc clock_pin_slews {} {
+  worst_slack -max
+  set slews [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+      dict set slews $iterm [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    }
+  }
+  return $slews
+}
+
+proc clock_pin_slew_line {limit} {
+  set slews [clock_pin_slews]
+  set worst_pin ""
+  set worst 0
+  set over 0
+  dict for {iterm slew} $slews {
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [$iterm getName]
+    }
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  return [format "clock pins %d, worst slew %.1f ps at %s, %d over %.0f ps" \
+    [dict size $slews] $worst $worst_pin $over $limit]
+}
