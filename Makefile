@@ -132,7 +132,10 @@ VIEWS := prattle_mc.lef $(foreach corner,$(HANDOFF_CORNERS),prattle_mc_$(corner)
 handoff: $(foreach suffix,gds v def spef,$(HANDOFF_DIR)/prattle_mc.$(suffix)) \
   $(addprefix $(HANDOFF_DIR)/,$(VIEWS)) $(HANDOFF_DIR)/model_check.rpt
 
-views: $(addprefix views/,$(VIEWS))
+views: $(addprefix views/,$(VIEWS)) doc/pin_table.rst
+
+doc/pin_table.rst: views/prattle_mc.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< > $@.new && mv $@.new $@
 
 views/%: $(HANDOFF_DIR)/%
 	@mkdir -p $(@D)

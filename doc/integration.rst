@@ -170,16 +170,89 @@ Scan and modes
 
 The slice has two modes. In ``func``, ``scan_en`` is held at 0. In
 ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz, with 40% of the
-period as the budget on every port. The design is fully scanned on 16 chains
-from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain 15 holds only ``pclk``
-flip-flops and chains 0 to 14 only ``core_clk`` flip-flops, so the tester
-may pulse the two clocks together. The chain lengths are delivered with the
-netlist. The three resets are held high during shift.
+period (4 ns) as the budget on every port, ``scan_en`` included. The
+tester holds ``core_rst_n``, ``presetn`` and ``m_axi_aresetn`` high through
+the shift, and may pulse the two clocks together.
+
+Every flip-flop is a scan flip-flop on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``. Lengths and ends are those of the chain
+report of run r12, which the flow writes on every build
+(``build/flow/reports/chains.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - chains
+     - clock
+     - length
+     - holds
+   * - 0 to 14
+     - ``core_clk``
+     - 556 or 557 each, 8,347 in all
+     - every ``core_clk`` flip-flop
+   * - 15
+     - ``pclk``
+     - 83
+     - the APB slave's flip-flops
+
+No chain crosses a clock or a clock edge, so the slice has no lockup
+latches. The chains are stitched after global placement: the flip-flops are
+cut into 15 strips by x, and in each strip the flip-flops of one clock gate
+follow one another, the gate groups joined in placement order. The 276
+``core_clk`` gate groups make 752 runs in the chains, so most shift paths
+stay inside one branch of the tree and need no hold buffer. Each clock
+gate's test enable is ``scan_en``, so every gated branch runs in shift. In
+``func`` the gates' test enables are constant, which sign-off holds by case
+analysis; the flow itself times ``scan_en`` with 40% of each clock's period,
+so that hold repair also sees the shift paths at the functional clock.
+
+The project's own shift simulation loads and unloads a pattern through all
+16 chains of the final netlist (``make own-scan-shift``); its result for
+this release is given in *Prattle-MC release notes*, section *Checks*.
 
 Hand-off
 --------
 
-The slice is delivered as GDS, LEF, the netlist, SPEF, Liberty timing models
-at SS, TT and FF, and the constraints of each mode. The power ratios and the
-share of gated flip-flops are delivered with the testbench runs that
-produced them.
+The views that the SoC integrates are committed under ``views/``, each
+file saying that it is generated and by which script, and the sign-off run
+proves that each equals the one rebuilt from the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - file
+     - content
+     - made by
+   * - ``prattle_mc.lef``
+     - LEF abstract: outline, every signal pin on its edge and layer,
+       obstructions on M1 to M9 outside the keep-out, and the VDD and VSS
+       pins on M9 under the bumps of the bump plan
+     - ``flow/abstract.tcl``
+   * - ``prattle_mc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Liberty timing models of the block in ``func`` at SS, TT and FF,
+       from the final routed database and its parasitics, one session a
+       corner
+     - ``flow/timing_model.tcl``
+   * - ``prattle_mc.sdc``
+     - the block's constraints for integration: clocks, port budgets,
+       drivers and loads, asynchronous inputs
+     - ``scripts/integration_sdc.tcl``
+
+The pins of the abstract are listed by edge, in order and with their layers,
+in *Prattle-MC pin table*, generated from the abstract by
+``scripts/pin_table.py``.
+
+``make handoff`` rebuilds all of them from a clean clone into
+``build/handoff/``, with the views that are not committed: the GDS, the
+final netlist, the SPEF of the final database and its DEF. ``make views``
+copies the built views into ``views/`` and rewrites the pin table. The
+model check (``build/handoff/model_check.rpt``) compares one
+port-to-register and one register-to-port path of each model with the flat
+timing of the final database.
+
+The models count port budgets from the clock port. Inside the block the
+budgets count from the mean clock arrival at the registers, about 370 ps
+after the clock port at SS, so the SoC must allow for that insertion when it
+balances its own tree to the slice's clock pins.
