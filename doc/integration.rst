@@ -165,6 +165,14 @@ the SoC:
 
 A different bump grid needs a new static analysis of the slice.
 
+Power figures of release 1.0, at TT on the testbench's workload (run r12):
+the sign-off power check reads 51.0 mW, and the static drop with this bump
+plan is 0.94% on VDD and 1.03% on VSS (sign-off run so12). The project's
+own analysis reads 35.2 mW at full load, 27.7 mW at half load and 20.2 mW
+idle, of which the six banks draw 17.9 mW from their typical-only Liberty
+view, so the bank figures are estimates; the record *r12 power by unit and
+class* breaks these down by unit.
+
 Scan and modes
 --------------
 

@@ -140,6 +140,16 @@ stage did not produce the figure.
      - 0 router
      - ``-``
      - `r10 closure at the frozen outline <r10_frozen_outline_closure.rst>`_
+   * - r12
+     - 311584e, in a clean clone; sign-off at 28fa61e and abce458
+     - GDS and hand-off views; sign-off runs so12 (FAIL, clocks 15 of 16) and so13 (release)
+     - +8.0 (flow), +2.7 (sign-off)
+     - 0
+     - +4.2 (fast)
+     - 0
+     - 0 router
+     - 8,159.6 (sign-off)
+     - `r12 release build from a clean clone <r12_release_build.rst>`_
 
 RTL freeze
 ----------

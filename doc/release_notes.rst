@@ -1,0 +1,88 @@
+Prattle-MC release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the repository at the commit that the README names for it.
+Its figures come from run r12, which the committed flow built from a clean
+clone of commit 311584e with the shared specification folder beside it,
+and from the sign-off runs on r12's database: so12, the whole run with
+``--record`` that ``make signoff`` makes, and so13, the whole run with
+``--release``. The verdicts are given under *Checks*.
+
+What 1.0 contains
+-----------------
+
+* The RTL of the slice at 4 filter columns, frozen at commit 9c39a49, with
+  its six ``fakeram7_64x256`` banks; *Prattle-MC specification* and
+  *Prattle-MC interface* describe it.
+* The reference model and its tests, the testbench with its twelve runs,
+  and the planted faults of the design review's findings O1 to O4, L1 and
+  L3 to L10.
+* The constraints of the ``func`` and ``shift`` modes, and the flow from
+  synthesis to GDS: floorplan, grid, scan stitching by clock-gate group,
+  placement, the clock trees, global and detailed routing, a repair stage
+  on the extracted routed database, and a final stage.
+* The hand-off views, committed with their generators: the LEF abstract,
+  Liberty timing models at SS, TT and FF, and the integration SDC, with
+  *Prattle-MC pin table* generated from the abstract. *Prattle-MC
+  integration notes* say what the SoC must provide and how to rebuild the
+  views.
+* The project's own checks (``make own-checks``) and analyses (``make
+  analyses``): reset X and scan shift simulations, floorplan and scan
+  targets, threshold and gating shares, power by unit and class, the
+  savings of clock gating and isolation, IR drop per rail, and timing per
+  mode and corner.
+* The run records in ``runs/``, with layout pictures and report excerpts.
+
+What 1.0 does not contain
+-------------------------
+
+* The GDS, the final netlist, SPEF and DEF. ``make handoff`` builds them
+  from a clean clone; they are not committed.
+* Any silicon result. The banks are the kit's ``fakeram7_64x256`` abstract,
+  whose Liberty is a typical view only; every figure that rests on it
+  (bank timing, bank power, the IR drop with the banks at 3 mW each) is an
+  estimate.
+* A clean LVS by the flow's own ``make lvs``, which fails as installed; the
+  sign-off command's lvs check is the judge.
+* Timing models with derates: the Liberty models carry none, and the SoC
+  applies its own.
+
+Checks
+------
+
+The sign-off command is the project's sign-off; only SIGNOFF PASS is signed
+off, and release 1.0 does not reach it.
+
+* so12, the whole run with ``--record`` on r12 (commit 28fa61e): SIGNOFF
+  FAIL. 29 checks passed: lock, rebuilt, design, bench (16 of 16), coverage
+  (100% of lines and branches), mutants (90% and 85%), gatesim, equiv, rtl,
+  structure, crossings, size, placement, macros, grid, routing (0
+  violations), power (51.0 mW), ir (0.94% and 1.03%), drc, lvs, corners,
+  parasitics, slack (+2.7 ps setup at SS, +4.2 ps hold at FF), electrical,
+  sdc, constrained, exceptions, goals and faults (13 of 13). clocks failed
+  on one item: the last flop of scan chain 0 is clocked 49.0 ps after the
+  registers' mean at SS, against 47.15 ps.
+* so13, the whole run with ``--release`` on r12 (commit abce458), with that
+  item in the pending list: RELEASE_VERDICT
+* own12, ``make own-checks`` on r12: reset X 0 of 16,212 samples unknown;
+  scan shift 16 of 16 chains return their pattern (8,430 scan flops,
+  longest chain 557); floorplan and scan targets pass on the placed
+  database at 54.1% and fail on the final database at 56.5%, against 54%
+  plus or minus 2 points; SLVT 0.3% of cells; 97.0% of flip-flops behind
+  clock gates; idle 13.1% and half load 57.0% of full-load power.
+
+Open in 1.0
+-----------
+
+* Port-register skew at SS on the last flop of scan chain 0, 49.0 ps
+  against 47.15 ps. The flow leaves the scan ports out of its port
+  registers, so the tree was not balanced for the chain ends.
+* The final utilization, 56.5% against the own window of 54% plus or minus
+  2 points; the outline is frozen.
+* The clock tree's aims (insertion 363 ps against 320 ps, skew 93 ps
+  against 60 ps at SS) and the hold-buffer aim (2,780 against 1,500).
+* Six surviving mutants, listed in so12's notes, without a better test
+  yet.
