@@ -216,8 +216,10 @@ analysis; the flow itself times ``scan_en`` with 40% of each clock's period,
 so that hold repair also sees the shift paths at the functional clock.
 
 The project's own shift simulation loads and unloads a pattern through all
-16 chains of the final netlist (``make own-scan-shift``); its result for
-this release is given in *Prattle-MC release notes*, section *Checks*.
+16 chains of the final netlist (``make own-scan-shift``). On release 1.0's
+netlist (run own12 on r12) all 16 chains returned their pattern, 8,430 scan
+flip-flops in all, the longest chain 557. *Prattle-MC release notes*,
+section *Checks*, lists it with the other checks.
 
 Hand-off
 --------

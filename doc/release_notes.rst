@@ -66,7 +66,10 @@ off, and release 1.0 does not reach it.
   on one item: the last flop of scan chain 0 is clocked 49.0 ps after the
   registers' mean at SS, against 47.15 ps.
 * so13, the whole run with ``--release`` on r12 (commit abce458), with that
-  item in the pending list: RELEASE_VERDICT
+  item in the pending list: SIGNOFF FAIL. The same 29
+  checks passed and record too (24 of 24 figures within 2% of so12's);
+  clocks failed on the same item, which the release bars do not allow to
+  stay open.
 * own12, ``make own-checks`` on r12: reset X 0 of 16,212 samples unknown;
   scan shift 16 of 16 chains return their pattern (8,430 scan flops,
   longest chain 557); floorplan and scan targets pass on the placed

@@ -190,3 +190,25 @@ points); 52,757 cells, of which 7,620 buffers, 8,430 flops and 280 clock
 gates; SLVT 0.3%; 97.0% of flops behind gates; at TT, 17.256 mW of cells
 at full load, idle 13.1% and half load 57.0% of it. ``make signoff`` exited
 with an error, from so12's FAIL and the final floorplan check.
+
+Release run so13
+----------------
+
+``signoff run signoff/prattle_mc.toml --release -j 10 --out
+build/signoff/release`` in the same clone at commit abce458, which adds
+so12's ``runs/signoff.csv`` and lists the clocks miss in the pending list
+(24 minutes, beside ``make own-checks``):
+
+::
+
+    FAIL  clocks       15 of 16 items passed
+      fail port_skew/func/SS/core_clk: 0.048988 ns (at most 0.04715),
+        u_axi_read.g_entry[6].stored_row[1]_reg/CLK at 0.4122, mean 0.3632;
+        1 of 887 port registers over [open: so12 on r12: ...]
+    PASS  faults       13 of 13 items passed, 351 s
+    PASS  record       24 of 24 items passed
+    SIGNOFF FAIL prattle_mc (not signed off): 30 passed; failed: clocks;
+      not applicable: frozen, antenna, levels
+
+Under ``--release`` nothing may stay open, so the pending item fails the
+run. Every other check passed with so12's figures.

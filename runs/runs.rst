@@ -142,7 +142,7 @@ stage did not produce the figure.
      - `r10 closure at the frozen outline <r10_frozen_outline_closure.rst>`_
    * - r12
      - 311584e, in a clean clone; sign-off at 28fa61e and abce458
-     - GDS and hand-off views; sign-off runs so12 (FAIL, clocks 15 of 16) and so13 (release)
+     - GDS and hand-off views; sign-off runs so12 (FAIL, clocks 15 of 16) and so13 (release, FAIL on the same item)
      - +8.0 (flow), +2.7 (sign-off)
      - 0
      - +4.2 (fast)
