@@ -113,9 +113,9 @@ Open, each with its figure and cause:
 | `make own-cases` | each own check on its bad input, which it must fail |
 
 The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
-clean clone with an empty home folder it passed in 19 minutes on 15 cores
-(ci8, commit 9302377), with the function checks running beside the flow
-and a sign-off run beside both.
+clean clone with an empty home folder it passed in about 15 minutes on 15
+cores (ci9, commit 0d10367), with the function checks running beside the
+flow and a sign-off run beside both.
 `make signoff` runs outside CI. In r12, alone on the machine at eight
 threads, the flow took about 2 hours 20 minutes from a clean clone to the
 hand-off views (detailed routing 47 minutes, the repair stage 34), and the
