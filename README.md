@@ -25,7 +25,8 @@ committed flow built commit 311584e from synthesis to the hand-off views in
 a clean clone, with the shared specification folder beside it. On that
 database, `make signoff` at commit 28fa61e ran the whole sign-off (so12)
 and the own checks (own12), and the release run so13 followed at commit
-abce458.
+abce458. Release 1.0 is commit abce458, the commit of its release run;
+the commits after it add only its records and documents.
 
 * so12, `signoff run --record`: SIGNOFF FAIL, 29 checks passed, clocks
   failed on one item. The last flop of scan chain 0,
