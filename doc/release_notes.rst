@@ -6,7 +6,7 @@ Release 1.0
 
 Release 1.0 is the repository at the commit that the README names for it.
 Its figures come from run r12, which the committed flow built from a clean
-clone of commit 311584e with the shared specification folder beside it,
+clone of commit 311584e with the specification's locked limits in place,
 and from the sign-off runs on r12's database: so12, the whole run with
 ``--record`` that ``make signoff`` makes, and so13, the whole run with
 ``--release``. The verdicts are given under *Checks*.

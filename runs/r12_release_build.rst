@@ -2,8 +2,8 @@ r12 release build from a clean clone
 ====================================
 
 Run r12 is the committed flow's build of commit 311584e, from synthesis to
-the hand-off views, in a clean clone of the repository with the shared
-specification folder beside it, at eight threads and with no other run
+the hand-off views, in a clean clone of the repository with the specification's locked
+limits in place, at eight threads and with no other run
 beside it: ``make handoff bumps`` and the GDS, then ``make views``, whose
 views were committed as 28fa61e. The clone then moved to 28fa61e, which
 changes no stage input, so no stage reran. The sign-off runs so12

@@ -22,7 +22,7 @@ runs that produced the figures below are recorded in `runs/`.
 
 Release 1.0 is not signed off. Its figures come from run r12: the
 committed flow built commit 311584e from synthesis to the hand-off views in
-a clean clone, with the shared specification folder beside it. On that
+a clean clone, with the specification's locked limits in place. On that
 database, `make signoff` at commit 28fa61e ran the whole sign-off (so12)
 and the own checks (own12), and the release run so13 followed at commit
 abce458. Release 1.0 is commit abce458, the commit of its release run;
@@ -124,8 +124,8 @@ sign-off run so12 30 minutes more. The flow's thread count is pinned at
 eight in the Makefile, since the stage stamps carry it.
 
 To rebuild release 1.0: clone the repository with the specification's
-shared folder beside it, check out the release commit, and run `make
-signoff`; then `signoff run signoff/prattle_mc.toml --release -j 10 --out
+locked limits in place (the lock check compares them), check out the
+release commit, and run `make signoff`; then `signoff run signoff/prattle_mc.toml --release -j 10 --out
 build/signoff/release` for the release bars. The build is repeatable at
 the pinned thread count: a stage reruns only when the content of its inputs
 changes.
