@@ -47,8 +47,8 @@ place_inputs = flow/place.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/chains
 cts_inputs = flow/cts.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/place.odb $(SDC)
 global_route_inputs = flow/global_route.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/cts.odb $(SDC)
 route_inputs = flow/route.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/global_route.odb
-eco_inputs = flow/extract.tcl flow/eco.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/route.odb $(SDC)
-final_inputs = flow/final_extract.tcl flow/final.tcl flow/picture.tcl scripts/unit_picture.py flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/eco.odb $(SDC)
+eco_inputs = flow/extract.tcl flow/eco.tcl flow/port_balance.tcl flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/route.odb $(SDC)
+final_inputs = flow/final_extract.tcl flow/final.tcl flow/port_balance.tcl flow/picture.tcl scripts/unit_picture.py flow/timing.tcl flow/checks.tcl $(FLOW_DIR)/eco.odb $(SDC)
 
 # A stage reruns when the content of its inputs or its settings change. The
 # stamp is rewritten only then, so its date follows the content, not the

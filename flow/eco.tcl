@@ -1,6 +1,7 @@
 read_db $::env(FLOW_DIR)/route.odb
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/port_balance.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -59,6 +60,20 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before_nets [$net getName] [pins_of $net]
   }
+}
+
+# port registers
+# A port register more than 40 ps after the mean at SS moves up its tree
+# (flow/port_balance.tcl). The specification's limit is 47.15 ps; the 7 ps
+# between them allow for the estimated wires of the moved pins. In r12 the
+# last flop of scan chain 0, u_axi_read.g_entry[6].stored_row[1]_reg, was
+# +48.9 ps after the mean on the final database and +49.0 ps in sign-off;
+# the tree report had not counted the scan chain ends.
+foreach line [port_register_lines] {
+  puts $summary "routed:    $line"
+}
+foreach line [balance_port_registers 40] {
+  puts $summary "moved:     $line"
 }
 
 # repairs
@@ -147,5 +162,8 @@ write_db $::env(FLOW_DIR)/eco.odb
 # The figures after the changes use the routed parasitics for the nets that
 # kept their wires and estimates for the rest; final.tcl extracts again.
 puts $summary [slack_line "repaired: "]
+foreach line [port_register_lines] {
+  puts $summary "repaired:  $line"
+}
 puts $summary [electrical_line "repaired: "]
 close $summary

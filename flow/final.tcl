@@ -1,6 +1,7 @@
 read_db $::env(FLOW_DIR)/eco.odb
 source flow/timing.tcl
 source flow/checks.tcl
+source flow/port_balance.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -94,6 +95,9 @@ foreach {corner side} {slow max slow min fast max fast min} {
     [worst_slack -corner $corner -$side] [total_negative_slack -corner $corner -$side]]
 }
 foreach line [clock_tree_lines] {
+  puts $summary $line
+}
+foreach line [port_register_lines] {
   puts $summary $line
 }
 # The clock-pin limit is 60 ps at TT; SS reads 6 to 14% above TT, so the
