@@ -62,6 +62,24 @@ foreach net [$block getNets] {
   }
 }
 
+# tree buffer sizes
+# The tree builder gives its root buffer, BUFx24, to the root and fanout
+# buffers of every gated subtree as well as to the trunk: in r12, 1,083 of
+# the 1,167 tree buffers were BUFx24 (500 um2), nearly all driving 2 to 16
+# pins. On r12's final database and parasitics, BUFx12 in their place read
+# insertion 360.0 ps against 363.3 and skew 89.1 ps against 93.0 at SS,
+# worst clock-pin slew 38.6 ps at SS, setup +1.8 ps at SS and hold -1.5 ps
+# at FF before repair; BUFx16f read skew 96.8 ps. Each swap frees 0.2 um2,
+# about 0.7 points of utilization in all. The delay buffers keep their size.
+set tree_resized 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk(buf|leaf)_} [$inst getName]] && [[$inst getMaster] getName] eq "BUFx24_ASAP7_75t_L"} {
+    replace_cell [$inst getName] BUFx12_ASAP7_75t_L
+    incr tree_resized
+  }
+}
+puts $summary "tree buffers from BUFx24 to BUFx12: $tree_resized"
+
 # port registers
 # A port register more than 40 ps after the mean at SS moves up its tree
 # (flow/port_balance.tcl). The specification's limit is 47.15 ps; the 7 ps
