@@ -2143,13 +2143,20 @@ module prattle_mc_tb;
       fail($sformatf("resets: read during core reset: apb_pslverr %b after %0d wait cycles", error, waits));
     end
     wait_core(30);
-    core_reset_rise();
 
-    // first access, then reset values
-    apb_access(1'b0, PICTURE_SIZE, '0, read_data, error, aborted, waits);
-    if (!error && read_data != 0) begin
-      fail($sformatf("resets: PICTURE_SIZE %h just after the core reset", read_data));
+    // The reset rises 2 ns after a pclk edge, and the access below has its setup phase at the second
+    // pclk edge after the rise, the last at which the apb side still sees the core reset.
+    @(posedge pclk);
+    #2.0;
+    core_reset_rise();
+    repeat (2) @(negedge pclk);
+    apb_access(1'b0, PICTURE_SIZE, '0, read_data, error, aborted, waits, 1'b1);
+    if (!error || waits > 4 || read_data != 0) begin
+      fail($sformatf("resets: access at the second pclk edge after the core reset: apb_pslverr %b after %0d wait cycles, read %h",
+                     error, waits, read_data));
     end
+
+    // reset values
     expect_register(CONTROL, 32'h0, "control after core reset");
     expect_register(PICTURE_SIZE, 32'h0, "picture size after core reset");
     expect_register(REF_BASE + 12'h020, 32'h0, "base address after core reset");
