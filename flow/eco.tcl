@@ -2,9 +2,6 @@ read_db $::env(FLOW_DIR)/route.odb
 source flow/timing.tcl
 source flow/checks.tcl
 source flow/port_balance.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 set db [ord::get_db]
@@ -15,7 +12,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # routed parasitics, from flow/extract.tcl
+# Port budgets count from the register clocked nearest the mean, which is
+# chosen when the constraints are read, so they are read once the routed
+# parasitics are in, as sign-off reads them. Chosen without wires, the
+# reference register in r14 was clocked 6 ps before sign-off's, and the
+# flow read +3.7 ps where sign-off read -1.7 ps (cmd_mv[4] to
+# u_address.window_right_split[8]_reg). The parasitics are read again
+# after the constraints, since the SDC sets the port loads.
 set spef $::env(FLOW_DIR)/route.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 

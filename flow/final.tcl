@@ -2,16 +2,20 @@ read_db $::env(FLOW_DIR)/eco.odb
 source flow/timing.tcl
 source flow/checks.tcl
 source flow/port_balance.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 set results $::env(FLOW_DIR)/results/asap7/prattle_mc/base
 
 # parasitics of the repaired wires, from flow/final_extract.tcl
+# The constraints come after them, as in the repair stage, so that the port
+# budgets count from the register that sign-off takes.
 set spef $::env(FLOW_DIR)/final.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
