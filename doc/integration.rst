@@ -165,13 +165,16 @@ the SoC:
 
 A different bump grid needs a new static analysis of the slice.
 
-Power figures of release 1.0, at TT on the testbench's workload (run r12):
-the sign-off power check reads 51.0 mW, and the static drop with this bump
-plan is 0.94% on VDD and 1.03% on VSS (sign-off run so12). The project's
-own analysis reads 35.2 mW at full load, 27.7 mW at half load and 20.2 mW
-idle, of which the six banks draw 17.9 mW from their typical-only Liberty
-view, so the bank figures are estimates; the record *r12 power by unit and
-class* breaks these down by unit.
+Power figures of release 1.1, at TT on the testbench's workload: the
+sign-off power check reads 49.7 mW, and the static drop with this bump plan
+is 0.94% on VDD and 1.03% on VSS (sign-off run so15 on run r15). The
+project's own analysis, run on release 1.0's database (run r12), reads
+35.2 mW at full load, 27.7 mW at half load and 20.2 mW idle, of which the
+six banks draw 17.9 mW from their typical-only Liberty view, so the bank
+figures are estimates; the record *r12 power by unit and class* breaks
+these down by unit. Release 1.1's smaller tree buffers lower the cells'
+share: the own power check on r15 reads 15.7 mW of cells at full load,
+where r12 read 17.3 mW.
 
 Scan and modes
 --------------
@@ -216,10 +219,10 @@ analysis; the flow itself times ``scan_en`` with 40% of each clock's period,
 so that hold repair also sees the shift paths at the functional clock.
 
 The project's own shift simulation loads and unloads a pattern through all
-16 chains of the final netlist (``make own-scan-shift``). On release 1.0's
-netlist (run own12 on r12) all 16 chains returned their pattern, 8,430 scan
+16 chains of the final netlist (``make own-scan-shift``). On release 1.1's
+netlist (run own15 on r15) all 16 chains returned their pattern, 8,430 scan
 flip-flops in all, the longest chain 557. *Prattle-MC release notes*,
-section *Checks*, lists it with the other checks.
+section *Checks of 1.1*, lists it with the other checks.
 
 Hand-off
 --------
@@ -263,6 +266,6 @@ port-to-register and one register-to-port path of each model with the flat
 timing of the final database.
 
 The models count port budgets from the clock port. Inside the block the
-budgets count from the mean clock arrival at the registers, about 370 ps
+budgets count from the mean clock arrival at the registers, about 360 ps
 after the clock port at SS, so the SoC must allow for that insertion when it
 balances its own tree to the slice's clock pins.

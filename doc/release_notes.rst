@@ -1,6 +1,64 @@
 Prattle-MC release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the repository at the commit that the README names for it.
+It is signed off: the whole sign-off run so15, made by ``make signoff``
+with ``--record``, ended in SIGNOFF PASS. Its figures come from run r15,
+which took run r12's routed database (the committed flow's build of commit
+311584e in a clean clone, with the specification's locked limits in place)
+and ran the repair stage, the final stage and the hand-off views of commit
+55cbdd5. The stages up to detailed routing have the same inputs in both
+commits, so they did not run again.
+
+The RTL, the constraints, the outline and every stage up to detailed
+routing are those of release 1.0. What changed:
+
+* The repair stage counts the first and last flops of each scan chain as
+  port registers, as sign-off does, and moves a port register that is
+  clocked more than 40 ps after the mean at SS up its tree, behind the
+  same clock gate. In r15 it moved one, the last flop of scan chain 0.
+* The repair stage sizes the tree buffers that the tree builder made
+  BUFx24 down to BUFx12 (1,100 of them). Insertion and skew stayed within
+  3 ps of r12's, and the final utilization fell from 56.5% to 55.8%.
+* The repair and final stages read the constraints after the routed
+  parasitics, so that their port budgets count from the same register as
+  sign-off's.
+* The final report and the repair report give the port registers with
+  the scan chain ends.
+* The resets run of the bench requires an error on an APB access at the
+  second ``pclk`` edge after the core reset rises.
+* The hand-off views were rebuilt from r15's database.
+
+Checks of 1.1
+-------------
+
+* so15, the whole run with ``--record`` on r15 (commit fbdd408): SIGNOFF
+  PASS, 30 checks passed. Setup +5.4 ps at SS, hold +3.9 ps at FF; port
+  registers 37.7 ps from the mean at SS against 47.15 ps; clock-pin slew
+  33.6 ps at TT; power 49.7 mW; IR drop 0.94% and 1.03%; mutants 90% and
+  90%; coverage 100% of lines and branches; faults 13 of 13; 0 router
+  violations, drc and lvs passed; cell area 7,934.8 um2.
+* so16, the whole run with ``--release`` on r15 (commit ef62b75): SIGNOFF
+  PASS, 31 checks passed, record among them (24 of 24 figures within 2% of
+  so15's).
+* own15, ``make own-checks`` on r15: reset X 0 of 16,212 samples unknown;
+  scan shift 16 of 16 chains; floorplan and scan targets pass at 54.1%
+  placed and 55.8% final; SLVT 0.3% of cells; 97.0% of flip-flops behind
+  clock gates; idle 14.2% and half load 57.6% of full-load power.
+
+Open in 1.1
+-----------
+
+* The clock tree's aims (insertion 360.6 ps against 320 ps, skew 90.1 ps
+  against 60 ps at SS) and the hold-buffer aim (2,776 against 1,500).
+* Five surviving mutants in so15's draw, without a test that catches
+  them. The README gives the reason found for each.
+* The analyses (power by unit, IR drop in the project's own solver,
+  timing per port group) were run on r12's database and not on r15's.
+
 Release 1.0
 -----------
 

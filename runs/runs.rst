@@ -150,6 +150,36 @@ stage did not produce the figure.
      - 0 router
      - 8,159.6 (sign-off)
      - `r12 release build from a clean clone <r12_release_build.rst>`_
+   * - r13
+     - 28d11a0, on r12's routed database
+     - repair and final stages
+     - +8.2 (flow)
+     - 0
+     - +4.2 (fast)
+     - 0
+     - 0 router
+     - ``-``
+     - `r13 to r15: closure in the repair stage <r15_eco_closure.rst>`_
+   * - r14
+     - cb59e31, on r12's routed database; sign-off at 11c1266
+     - GDS and hand-off views; sign-off run so14 (FAIL: setup at SS, and the pending row)
+     - +3.7 (flow), -1.7 (sign-off)
+     - -4.3 (sign-off)
+     - +4.0 (fast)
+     - 0
+     - 0 router
+     - 7,935.0 (sign-off)
+     - `r13 to r15: closure in the repair stage <r15_eco_closure.rst>`_
+   * - r15
+     - 55cbdd5, on r12's routed database; sign-off at fbdd408 and ef62b75
+     - GDS and hand-off views; sign-off runs so15 (PASS) and so16 (release)
+     - +4.7 (flow), +5.4 (sign-off)
+     - 0
+     - +3.9 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,934.8 (sign-off)
+     - `r13 to r15: closure in the repair stage <r15_eco_closure.rst>`_
 
 RTL freeze
 ----------

@@ -9,92 +9,97 @@ hardened flat on ASAP7 as the level `prattle_mc`, with six
 `fakeram7_64x256` banks, clocked at 943 ps (`core_clk`, SS corner) and
 configured over APB on `pclk`. It is built at 4 filter columns.
 
-Version 1.0. The design is described in *Prattle-MC specification*, its
+Version 1.1. The design is described in *Prattle-MC specification*, its
 ports and registers in *Prattle-MC interface*, what the SoC must provide in
 *Prattle-MC integration notes* (with *Prattle-MC pin table*), and the
 review of the plan in *Prattle-MC design review*, all under `doc/`. What
-release 1.0 contains and leaves out is in *Prattle-MC release notes*. The
+each release contains and leaves out is in *Prattle-MC release notes*. The
 runs that produced the figures below are recorded in `runs/`.
 
-![routed layout, run r12: banks grey, cache and aligner orange, filters blue, lanes green, control magenta, clock tree red](runs/images/r12_final_small.png)
+![routed layout, run r15: banks grey, cache and aligner orange, filters blue, lanes green, control magenta, clock tree red](runs/images/r15_final_small.png)
 
 ## Status
 
-Release 1.0 is not signed off. Its figures come from run r12: the
-committed flow built commit 311584e from synthesis to the hand-off views in
-a clean clone, with the specification's locked limits in place. On that
-database, `make signoff` at commit 28fa61e ran the whole sign-off (so12)
-and the own checks (own12), and the release run so13 followed at commit
-abce458. Release 1.0 is commit abce458, the commit of its release run;
-the commits after it add only its records and documents.
+Release 1.1 is signed off: the whole sign-off run so15 ended in SIGNOFF
+PASS. Its figures come from run r15. Run r12 built commit 311584e from
+synthesis to the hand-off views in a clean clone with the specification's
+locked limits in place; r15 took r12's routed database, whose stage inputs
+are unchanged, and ran the repair stage, the final stage and the hand-off
+views of commit 55cbdd5 in a clone of the same kind. On that database,
+`make signoff` at commit fbdd408 ran the whole sign-off (so15) and the own
+checks (own15), and the release run so16 followed at commit ef62b75.
+Release 1.1 is commit ef62b75, the commit of its release run; the commits
+after it add only its records and documents.
 
-* so12, `signoff run --record`: SIGNOFF FAIL, 29 checks passed, clocks
-  failed on one item. The last flop of scan chain 0,
-  `u_axi_read.g_entry[6].stored_row[1]_reg`, a port register only through
-  `scan_out[0]`, is clocked 49.0 ps after the registers' mean at SS
-  against 47.15 ps. Every other port register, and every corner but SS,
-  is within the limit; clock-pin slew is 30.2 ps at TT against 60 ps. The
-  miss is now listed in `signoff/pending`.
-* so13, `signoff run --release`: SIGNOFF FAIL, 30 checks passed, record among them (24
-  of 24 figures within 2% of so12's), and clocks failed on the same item.
-  The release bars count a pending item as a failure, so 1.0 is released
-  with this miss open.
-* own12, `make own-checks`: every own check passes but the floorplan check
-  on the final database, at 56.5% against 54% plus or minus 2 points.
+* so15, `signoff run --record`: SIGNOFF PASS, 30 checks passed.
+* so16, `signoff run --release`: SIGNOFF PASS, 31 checks passed, record
+  among them (24 of 24 figures within 2% of so15's).
+* own15, `make own-checks`: every own check passes.
+
+Release 1.0 (commit abce458, run r12) was not signed off. Its one miss, a
+scan chain's last flop clocked 49.0 ps after the registers' mean at SS
+against 47.15 ps, is closed in the repair stage: the flow now counts the
+chain ends as port registers and moves a late one up its tree. The same
+stage sizes the tree buffers down, which brought the final utilization
+inside the own window, and reads the constraints after the routed
+parasitics, so that its port budgets count from the register that sign-off
+takes. The record *r13 to r15: closure in the repair stage* gives the runs.
 
 The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 151.20 um (34,292.16 um2), which the specification's limits hold as a goal.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS with OCV, `core_clk` 943 ps | 0 ps | +2.7 ps at SS, +146.7 ps at TT, +209.9 ps at FF in func; +5.44 ns in shift (+8.0 ps at SS in the flow's own extraction) | so12 |
-| hold | 0 ps | +26.6 ps at SS, +12.0 ps at TT, +4.2 ps at FF | so12 |
-| port budgets (AXI 50%, command 40%, prediction 40%, APB 50%) | as set | in `flow/constraints/func.sdc`; sdc, constrained and exceptions passed; every port group's slack is in the r12 timing record | so12 |
-| port registers from the mean clock arrival | 5% of the period, 47.15 ps | 49.0 ps at SS on 1 of 887 (fails), 37.2 ps at TT, 30.0 ps at FF | so12 |
-| clock-pin slew at TT | 60 ps | 30.2 ps | so12 |
-| clock tree, `core_clk` at SS | aims: insertion 320 ps, skew 60 ps | 363.2 ps and 93.0 ps (aims missed) | r12 |
-| hold buffers | aim: under 1,500 | 2,441 after the tree (529 on shift paths), 2,780 in all (aim missed) | r12 |
-| outline | 3:2 at 54% of the core outside the keep-out | 226.80 x 151.20 um; 54.1% placed (passes), 56.5% at the final database (fails the own window of 54% plus or minus 2) | own12 |
+| setup at SS with OCV, `core_clk` 943 ps | 0 ps | +5.4 ps at SS, +167.2 ps at TT, +228.1 ps at FF in func; +5.44 ns in shift (+4.7 ps at SS in the flow's own extraction) | so15 |
+| hold | 0 ps | +5.1 ps at SS, +5.4 ps at TT, +3.9 ps at FF | so15 |
+| port budgets (AXI 50%, command 40%, prediction 40%, APB 50%) | as set | in `flow/constraints/func.sdc`; sdc, constrained and exceptions passed; each port group against its budget on r12 is in the r12 timing record | so15, r12 |
+| port registers from the mean clock arrival | 5% of the period, 47.15 ps | 37.7 ps at SS, 31.9 ps at TT, 32.5 ps at FF, over 887 registers with the scan chain ends | so15 |
+| clock-pin slew at TT | 60 ps | 33.6 ps | so15 |
+| clock tree, `core_clk` at SS | aims: insertion 320 ps, skew 60 ps | 360.6 ps and 90.1 ps (aims missed) | r15 |
+| hold buffers | aim: under 1,500 | 2,441 after the tree (529 on shift paths), 2,776 in all (aim missed) | r12, r15 |
+| outline | 3:2 at 54% of the core outside the keep-out | 226.80 x 151.20 um; 54.1% placed, 55.8% at the final database, both inside the own window of 54% plus or minus 2 | own15 |
 | keep-out, north-east | 20% x 25% | 45.36 x 37.80 um, blocked on M1 to M9 | r12 |
-| pin edges, layers, chains | west, east, south; M1 to M7; 16 chains | passed `scripts/check_floorplan.py` on the placed and final databases | own12 |
-| SLVT share of cells | at most 32% | 0.3% | own12 |
-| flip-flops behind clock gates | at least 90% | 97.0% | own12 |
-| cells | about 50,000 | 48,271 placed, 52,757 final | r12, own12 |
-| bi-predicted 8x8 block, scaled to 8 columns | at most 90 cycles | 148 x 4 / 8 = 74 | so12 |
-| uni-predicted 8x8 block, scaled to 8 columns | at most 45 cycles | 74 x 4 / 8 = 37 | so12 |
-| first row after accept | at most 24 cycles | 20 | so12 |
-| bench, mutants, coverage | every run; 85% and 70% caught; 90% of lines and branches | 16 of 16 bench items; 90% and 85%; 100% and 100%; gatesim, equiv and rtl passed | so12 |
-| planted faults of the design review | each caught | 13 of 13 | so12 |
-| routing, DRC, LVS | no marker, no error | 0 router violations, drc and lvs passed | so12 |
-| slew, capacitance | Liberty's limits | all pins within the limits; worst slew 290 ps against 320 ps | so12 |
-| static IR drop, bump plan of the integration notes | at most 2% per rail | 0.94% on VDD, 1.03% on VSS; power 51.0 mW on the workload at TT | so12 |
-| idle power over full load | at most 15% | 13.1% | own12 |
-| half-load power over full load | at most 60% | 57.0% | own12 |
-| scan shift, reset X | every chain, no unknown control output | 16 of 16 chains; 0 of 16,212 samples unknown | own12 |
+| pin edges, layers, chains | west, east, south; M1 to M7; 16 chains | passed `scripts/check_floorplan.py` on the placed and final databases | own15 |
+| SLVT share of cells | at most 32% | 0.3% | own15 |
+| flip-flops behind clock gates | at least 90% | 97.0% | own15 |
+| cells | about 50,000 | 48,271 placed, 52,753 final | r12, own15 |
+| bi-predicted 8x8 block, scaled to 8 columns | at most 90 cycles | 148 x 4 / 8 = 74 | so15 |
+| uni-predicted 8x8 block, scaled to 8 columns | at most 45 cycles | 74 x 4 / 8 = 37 | so15 |
+| first row after accept | at most 24 cycles | 20 | so15 |
+| bench, mutants, coverage | every run; 85% and 70% caught; 90% of lines and branches | 16 of 16 bench items; 90% and 90%; 100% and 100%; gatesim, equiv and rtl passed | so15 |
+| planted faults of the design review | each caught | 13 of 13 | so15 |
+| routing, DRC, LVS | no marker, no error | 0 router violations, drc and lvs passed | so15 |
+| slew, capacitance | Liberty's limits | all pins within the limits; worst slew 285 ps against 320 ps | so15 |
+| static IR drop, bump plan of the integration notes | at most 2% per rail | 0.94% on VDD, 1.03% on VSS; power 49.7 mW on the workload at TT | so15 |
+| idle power over full load | at most 15% | 14.2% | own15 |
+| half-load power over full load | at most 60% | 57.6% | own15 |
+| scan shift, reset X | every chain, no unknown control output | 16 of 16 chains; 0 of 16,212 samples unknown | own15 |
 
-The analyses of `make analyses` on r12's database are recorded in
-`runs/`: power by unit and class, with what clock gating (58.2% of the
-cells' power at full load) and isolation (1.4%) save; static IR drop per
-rail, 0.75% and 0.79% in the project's own solver; timing per mode and
-corner with each port group against its budget.
+The analyses of `make analyses` were run on r12's database, not on r15's,
+and are recorded in `runs/`: power by unit and class, with what clock
+gating (58.2% of the cells' power at full load) and isolation (1.4%) save;
+static IR drop per rail, 0.75% and 0.79% in the project's own solver;
+timing per mode and corner with each port group against its budget.
 
 Open, each with its figure and cause:
 
-* The clocks check's port-register skew at SS, 49.0 ps against 47.15 ps
-  on the last flop of scan chain 0 (so12). The flow counts 860 port
-  registers and leaves the scan ports out, where sign-off counts 887 with
-  the chain ends, so the tree was never balanced for them. Counting the
-  chain ends in the flow and ending each chain at an early-clocked flop
-  has not been run. It is listed in `signoff/pending`.
-* The final utilization of 56.5%, over the own window of 54% plus or
-  minus 2 points (own12, listed in `signoff/pending`). The placed database
-  reads 54.1%; the tree, the hold buffers and the repairs add 2.4 points.
-  No attempt to cut that area has been run.
-* The tree misses its aims of 320 ps of insertion and 60 ps of skew at SS,
-  and the hold buffers exceed the aim of 1,500 (r12).
-* Six mutants survive (so12's notes), among them a stuck bank chip enable
-  and stuck reset synchronizer stages; the mutants check passes at 90% and
-  85%, and no better test has been written for them yet.
+* The tree misses its aims of 320 ps of insertion and 60 ps of skew at SS
+  (360.6 ps and 90.1 ps in r15), and the hold buffers exceed the aim of
+  1,500 (2,776). The tree builder balances the 280 gated branches against
+  the free ones with delay buffers (51 BUFx24 in r15), and the finer leaf
+  clusters of r11 and r12 raised the hold buffers by about 500.
+* Five mutants survive in so15's draw. None is answered by a test yet. By
+  reading the RTL, three change no output in any reachable state (the
+  context release bit, the filling bit in the eviction choice, and the
+  row-first term of a filter column), one changes only a bank's chip
+  enable while its data is unused (the bench can't see the bank's pins:
+  the sign-off's design check refuses a bind into the bank model), and
+  one changes which of two lines used at the same edge counts as older,
+  which the specification leaves open. The mutants check passes at 90%
+  and 90%.
+* The rtl check passes, but 8 of its 28,129 compare points
+  (`backward_l[7]` of the horizontal filter's columns, among others) rest
+  on 20,000 random cycles rather than a proof (so15's note).
 
 ## Use
 
@@ -119,16 +124,18 @@ cores (ci9, commit 0d10367), with the function checks running beside the
 flow and a sign-off run beside both.
 `make signoff` runs outside CI. In r12, alone on the machine at eight
 threads, the flow took about 2 hours 20 minutes from a clean clone to the
-hand-off views (detailed routing 47 minutes, the repair stage 34), and the
-sign-off run so12 30 minutes more. The flow's thread count is pinned at
-eight in the Makefile, since the stage stamps carry it.
+hand-off views (detailed routing 47 minutes, the repair stage 34). In r15
+the repair stage took 30 minutes and the final stage 5, and the sign-off
+run so15 33 minutes more. The flow's thread count is pinned at eight in
+the Makefile, since the stage stamps carry it.
 
-To rebuild release 1.0: clone the repository with the specification's
+To rebuild release 1.1: clone the repository with the specification's
 locked limits in place (the lock check compares them), check out the
-release commit, and run `make signoff`; then `signoff run signoff/prattle_mc.toml --release -j 10 --out
-build/signoff/release` for the release bars. The build is repeatable at
-the pinned thread count: a stage reruns only when the content of its inputs
-changes.
+release commit, and run `make signoff`; then `signoff run
+signoff/prattle_mc.toml --release -j 8 --out build/signoff/release` for the
+release bars. The build is repeatable at the pinned thread count: a stage
+reruns only when the content of its inputs changes, which is how r15 kept
+r12's stages up to detailed routing.
 
 Views, where they are built and by which command:
 
