@@ -119,8 +119,8 @@ Open, each with its figure and cause:
 | `make own-cases` | each own check on its bad input, which it must fail |
 
 The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
-clean clone with an empty home folder it passed in about 15 minutes on 15
-cores (ci9, commit 0d10367), with the function checks running beside the
+clean clone with an empty home folder it passed in about 19 minutes on 15
+cores (ci11, commit 9288218), with the function checks running beside the
 flow and a sign-off run beside both.
 `make signoff` runs outside CI. In r12, alone on the machine at eight
 threads, the flow took about 2 hours 20 minutes from a clean clone to the
