@@ -111,6 +111,8 @@ Worst paths of the final database, with its SPEF:
 
     setup SS  +4.7 ps  cmd_x[9] -> u_address.window_left_split[15]_reg
     setup SS  +8.2 ps  u_aligner.component_select_m[1]_reg -> u_aligner.window_l[22]_reg
+    setup FF  +174.0 ps scan_en -> u_weighted.g_lane[2].u_lane.g_hold[10].u_gate_entry.u_icg
+                       (budget of the flow only)
     hold  FF  +1.8 ps  m_axi_rvalid -> beat_valid_reg
     hold  SS  +5.2 ps  scan_in[1] -> head_weight[51]_reg
 
