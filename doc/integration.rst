@@ -168,13 +168,11 @@ A different bump grid needs a new static analysis of the slice.
 Power figures of release 1.1, at TT on the testbench's workload: the
 sign-off power check reads 49.7 mW, and the static drop with this bump plan
 is 0.94% on VDD and 1.03% on VSS (sign-off run so15 on run r15). The
-project's own analysis, run on release 1.0's database (run r12), reads
-35.2 mW at full load, 27.7 mW at half load and 20.2 mW idle, of which the
-six banks draw 17.9 mW from their typical-only Liberty view, so the bank
-figures are estimates; the record *r12 power by unit and class* breaks
-these down by unit. Release 1.1's smaller tree buffers lower the cells'
-share: the own power check on r15 reads 15.7 mW of cells at full load,
-where r12 read 17.3 mW.
+project's own analysis of r15 reads 33.6 mW at full load, 26.9 mW at half
+load and 20.1 mW idle, of which the six banks draw 17.9 mW from their
+typical-only Liberty view, so the bank figures are estimates; the record
+*r15 analyses: power, gating, IR drop and timing* breaks these down by
+unit.
 
 Scan and modes
 --------------

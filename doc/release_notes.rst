@@ -56,8 +56,6 @@ Open in 1.1
   against 60 ps at SS) and the hold-buffer aim (2,776 against 1,500).
 * Five surviving mutants in so15's draw, without a test that catches
   them. The README gives the reason found for each.
-* The analyses (power by unit, IR drop in the project's own solver,
-  timing per port group) were run on r12's database and not on r15's.
 
 Release 1.0
 -----------

@@ -52,7 +52,7 @@ The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 |---|---|---|---|
 | setup at SS with OCV, `core_clk` 943 ps | 0 ps | +5.4 ps at SS, +167.2 ps at TT, +228.1 ps at FF in func; +5.44 ns in shift (+4.7 ps at SS in the flow's own extraction) | so15 |
 | hold | 0 ps | +5.1 ps at SS, +5.4 ps at TT, +3.9 ps at FF | so15 |
-| port budgets (AXI 50%, command 40%, prediction 40%, APB 50%) | as set | in `flow/constraints/func.sdc`; sdc, constrained and exceptions passed; each port group against its budget on r12 is in the r12 timing record | so15, r12 |
+| port budgets (AXI 50%, command 40%, prediction 40%, APB 50%) | as set | in `flow/constraints/func.sdc`; sdc, constrained and exceptions passed; every port group's slack is in the r15 analyses record | so15, r15 |
 | port registers from the mean clock arrival | 5% of the period, 47.15 ps | 37.7 ps at SS, 31.9 ps at TT, 32.5 ps at FF, over 887 registers with the scan chain ends | so15 |
 | clock-pin slew at TT | 60 ps | 33.6 ps | so15 |
 | clock tree, `core_clk` at SS | aims: insertion 320 ps, skew 60 ps | 360.6 ps and 90.1 ps (aims missed) | r15 |
@@ -75,10 +75,11 @@ The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 | half-load power over full load | at most 60% | 57.6% | own15 |
 | scan shift, reset X | every chain, no unknown control output | 16 of 16 chains; 0 of 16,212 samples unknown | own15 |
 
-The analyses of `make analyses` were run on r12's database, not on r15's,
-and are recorded in `runs/`: power by unit and class, with what clock
-gating (58.2% of the cells' power at full load) and isolation (1.4%) save;
-static IR drop per rail, 0.75% and 0.79% in the project's own solver;
+The analyses of `make analyses` on r15's database are recorded in
+*r15 analyses: power, gating, IR drop and timing*: power by unit and class
+at TT (33.6 mW at full load with the banks' typical-only 17.9 mW), what
+clock gating (54.0% of the cells' power at full load) and isolation (1.6%)
+save, static IR drop per rail (0.75% and 0.79% in OpenROAD's solver), and
 timing per mode and corner with each port group against its budget.
 
 Open, each with its figure and cause:
