@@ -183,7 +183,9 @@ place_edge_pins [lreverse $command_ports] west $edge_gap [expr {$bank_block_bott
 # east: prediction output below the keep-out
 place_edge_pins [ports_matching {pred_*}] east $edge_gap [expr {$keepout_bottom - $edge_gap}] {M4 M6}
 
-# south: APB and the pclk chain to the west, clocks in the middle, scan to the east
+# south: APB to the west, clocks in the middle, scan to the east
+# Chain 0 covers the westmost strip of core_clk flops, so its ports go with
+# APB. The pclk chain (15) takes its ports with the other chains.
 set middle [expr {$die_width / 2}]
 set apb_ports [concat {scan_in[0] scan_out[0]} [ports_matching {apb_*}] presetn]
 place_edge_pins $apb_ports south $edge_gap [expr {$middle - 3}] {M5 M7}
