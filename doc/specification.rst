@@ -331,6 +331,12 @@ contiguous run of at most 15 columns and keeps this property.
 The wrapper ``pmc_bank`` drops the four container bits on read and writes
 them as zero, so only 12 of each 16 bits leave a bank.
 
+A bank is enabled only at an edge at which it is read for a row issued at
+stage I or written with a fill beat. While no accepted command is
+unfinished and no burst is outstanding, every bank therefore stays
+disabled, except for the write of the last beat two edges after it was
+taken. The banks then draw leakage alone.
+
 Fills
 ~~~~~
 

@@ -226,6 +226,9 @@ module prattle_mc_tb;
   bit fabric_reset_seen = 1'b1;
   bit rready_at_reset = 1'b0;
 
+  // samples since the slice last had work, for the bank models
+  int idle_samples = 0;
+
   // expectations set by the register side
   bit ready_forbidden = 1'b1;
   bit ready_expected = 1'b0;
@@ -817,6 +820,16 @@ module prattle_mc_tb;
   endfunction
 
   task automatic sample_core();
+    // No command is unfinished and no burst is outstanding. The last beat is written two edges after it is
+    // taken, so the window opens four samples later.
+    if (core_reset_seen || core_edge - release_mark < 4 || command_queue.size() != 0 || command_presenting
+        || expected_rows.size() != 0 || bursts.size() != 0 || address_waiting || m_axi_arvalid) begin
+      idle_samples = 0;
+    end else if (idle_samples < 4) begin
+      idle_samples++;
+    end
+    fakeram_watch::banks_idle = idle_samples == 4;
+
     // read master, checked whatever the core reset does
     if (fabric_reset_seen) begin
       bursts.delete();

@@ -1,3 +1,8 @@
+// set by the testbench while the slice has no unfinished command and no burst outstanding
+package fakeram_watch;
+  bit banks_idle = 1'b0;
+endpackage
+
 module fakeram7_64x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -17,6 +22,13 @@ module fakeram7_64x256 (
       end else begin
         rd_out <= memory[addr_in];
       end
+    end
+  end
+
+  // no bank is enabled on an idle slice
+  always @(posedge clk) begin
+    if (ce_in && fakeram_watch::banks_idle) begin
+      $error("bank %m enabled on an idle slice (we_in %b, addr_in %0d)", we_in, addr_in);
     end
   end
 
