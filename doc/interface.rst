@@ -693,6 +693,11 @@ gives.
        invalid by then. The next command fetches every line it reads, from
        the addresses that the registers give at that time, even where an
        earlier command read the same slot and position.
+   * - two lines of one window row used at the same edge
+     - Both count as used at that edge, and the line in the lower place of
+       the cache counts as used first, so it is replaced before the other.
+       The places and the order of use are given in *Prattle-MC
+       specification*, section *Pinning and replacement*.
    * - ``ENABLE`` set while a flush is pending
      - ``cmd_ready`` stays low until the flush is applied.
    * - ``FLUSH`` written in the cycle a flush is applied

@@ -368,6 +368,18 @@ until the last pass that reads it has issued its last row. A held line, or a
 line with fills outstanding, is never chosen for replacement. Among the
 others the least recently used line is replaced.
 
+A missing line is given the lowest place whose line is invalid. Only when
+every place holds a valid line is one replaced, the least recently used of
+those that are neither held nor being filled.
+
+A line is used when the sequencer resolves a window against the tags, once
+for each tile and list and from the top line row down. In a line row that
+spans two line columns, a present line is used before a missing one, which
+is used when it is requested, and of two missing lines the left one is
+requested first. Two present lines are used at the same edge. The line in
+the lower place then counts as used first, so it is replaced before the
+other.
+
 The sequencer resolves the lines of the next pass while the current pass
 runs. It requests missing lines only into free slots, which are invalid
 lines or lines that are neither held nor being filled, so fills overlap work

@@ -1596,6 +1596,187 @@ module prattle_mc_tb;
     end
   endtask
 
+  // Cache model for directed visits: the line in each place and the step of its last use. While a place
+  // is invalid the lowest one is filled, otherwise the least recently used line that no window of the
+  // visit holds. Two present lines of one window row are used at the same step, the lower place first.
+  int model_key [16];
+  longint model_used [16];
+  longint model_step = 0;
+  int model_fills [$];
+
+  function automatic void model_flush();
+    for (int place = 0; place < 16; place++) begin
+      model_key[place] = -1;
+      model_used[place] = 0;
+    end
+  endfunction
+
+  function automatic int model_place(int key);
+    for (int place = 0; place < 16; place++) begin
+      if (model_key[place] == key) begin
+        return place;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit model_before(int first, int second);
+    return model_used[first] < model_used[second] || (model_used[first] == model_used[second] && first < second);
+  endfunction
+
+  function automatic void model_use(int place, ref bit held [16]);
+    model_used[place] = model_step;
+    held[place] = 1'b1;
+  endfunction
+
+  function automatic void model_allocate(int key, ref bit held [16]);
+    int victim;
+    victim = -1;
+    for (int place = 0; place < 16; place++) begin
+      if (victim < 0 && model_key[place] < 0) begin
+        victim = place;
+      end
+    end
+    if (victim < 0) begin
+      for (int place = 0; place < 16; place++) begin
+        if (!held[place] && (victim < 0 || model_before(place, victim))) begin
+          victim = place;
+        end
+      end
+    end
+    model_key[victim] = key;
+    model_use(victim, held);
+    model_fills.push_back(key);
+  endfunction
+
+  // one tile's window on a single line row, resolved left before right and a present line before a
+  // missing one, with two present lines used together
+  function automatic void model_tile(int left, int right, ref bit held [16]);
+    int order [$];
+    bit together;
+    int place;
+
+    together = left != right && model_place(left) >= 0 && model_place(right) >= 0;
+    if (left == right) begin
+      order.push_back(left);
+    end else if (model_place(left) < 0 && model_place(right) >= 0) begin
+      order = '{right, left};
+    end else begin
+      order = '{left, right};
+    end
+    foreach (order[index]) begin
+      place = model_place(order[index]);
+      if (place >= 0) begin
+        model_use(place, held);
+      end else begin
+        model_allocate(order[index], held);
+      end
+      if (!together) begin
+        model_step++;
+      end
+    end
+    model_step++;
+  endfunction
+
+  // A block on the top edge whose two tiles read line column line_x of the slot, and line_x + 1 as well
+  // when pair is set. The bursts it causes must be those of the model.
+  task automatic model_visit(int slot, int line_x, bit pair, string what);
+    command_t command;
+    key_queue_t lines;
+    bit held [16];
+    int left;
+    int right;
+
+    command = blocks.new_command(8, 8, 8, 8, 1'b0);
+    command = blocks.with_list(command, 0, slot, pair ? 4 * (32 * line_x + 19) + 1 : 4 * (32 * line_x - 5) + 1, -4 * 64);
+    left = line_key(slot, line_x, 0);
+    right = pair ? line_key(slot, line_x + 1, 0) : left;
+    lines = block_lines(command, 1'b0, picture_width, picture_height);
+    if (lines.size() != (pair ? 2 : 1)) begin
+      fail($sformatf("%s: block reads %0d lines, expected %0d", what, lines.size(), pair ? 2 : 1));
+    end
+
+    for (int place = 0; place < 16; place++) begin
+      held[place] = 1'b0;
+    end
+    model_fills.delete();
+    for (int tile = 0; tile < 2; tile++) begin
+      model_tile(left, right, held);
+    end
+
+    clear_requests();
+    send(command);
+    wait_drained(what);
+    if (requests_total != 12 * model_fills.size()) begin
+      fail($sformatf("%s: slot %0d line columns %0d to %0d: %0d bursts, expected %0d", what, slot, line_x,
+                     line_x + (pair ? 1 : 0), requests_total, 12 * model_fills.size()));
+    end
+    foreach (model_fills[index]) begin
+      if (!fetched_whole(model_fills[index])) begin
+        fail($sformatf("%s: line %h not fetched whole", what, model_fills[index]));
+      end
+    end
+  endtask
+
+  localparam int TIE_LEFT [3] = '{3, 9, 0};
+  localparam int TIE_RIGHT [3] = '{7, 2, 15};
+
+  // Lines X and Y lie side by side in slot 2 and are placed at left_place and right_place. The line in
+  // the higher place is used first, then one window uses both at once, which ranks the lower place as
+  // older. Every other place is used after that, so the next missing line must replace the lower place.
+  task automatic tie_order(int left_place, int right_place);
+    logic [31:0] status;
+    int visits [$];
+    int fillers [$];
+    int filler;
+    int low_x;
+    int high_x;
+    int top;
+    string what;
+
+    what = $sformatf("tie of places %0d and %0d", left_place, right_place);
+    write_register(CONTROL, 32'h3);
+    poll_status(STATUS_FLUSH_PENDING, 32'h0, 50, "flush before a tie", status);
+    model_flush();
+
+    // visits coded as slot, line column and pair flag
+    low_x = left_place < right_place ? 3 : 4;
+    high_x = left_place < right_place ? 4 : 3;
+    top = left_place > right_place ? left_place : right_place;
+    filler = 0;
+    for (int place = 0; place <= top; place++) begin
+      if (place == left_place) begin
+        visits.push_back(2 * 16 + 3 * 2);
+      end else if (place == right_place) begin
+        visits.push_back(2 * 16 + 4 * 2);
+      end else begin
+        visits.push_back((8 + filler / 6) * 16 + (filler % 6) * 2);
+        fillers.push_back(filler);
+        filler++;
+      end
+    end
+    visits.push_back(2 * 16 + low_x * 2);
+    visits.push_back(2 * 16 + 3 * 2 + 1);
+    for (int place = top + 1; place < 16; place++) begin
+      visits.push_back((8 + filler / 6) * 16 + (filler % 6) * 2);
+      filler++;
+    end
+    foreach (fillers[index]) begin
+      visits.push_back((8 + fillers[index] / 6) * 16 + (fillers[index] % 6) * 2);
+    end
+    visits.push_back(13 * 16);
+    visits.push_back(2 * 16 + high_x * 2);
+    visits.push_back(2 * 16 + low_x * 2);
+
+    foreach (visits[index]) begin
+      model_visit(visits[index] / 16, (visits[index] % 16) / 2, visits[index][0], what);
+      if (index == visits.size() - 3
+          && (model_place(line_key(2, low_x, 0)) >= 0 || model_place(line_key(2, high_x, 0)) < 0)) begin
+        fail($sformatf("%s: the model kept the lower place", what));
+      end
+    end
+  endtask
+
   task automatic test_flush_disable();
     command_t command;
     key_queue_t lines;
@@ -1629,6 +1810,9 @@ module prattle_mc_tb;
     end
 
     replacement_order();
+    foreach (TIE_LEFT[index]) begin
+      tie_order(TIE_LEFT[index], TIE_RIGHT[index]);
+    end
 
     // flush under a full queue
     accepted = blocks_accepted;
