@@ -654,7 +654,8 @@ Where requests meet
      - 0
      - unchanged
    * - ``apb_pready``, ``apb_pslverr``
-     - an access that begins ends with both high and has no effect
+     - an access taken from the third ``pclk`` edge after the fall ends at
+       once with both high and has no effect
      - 0
    * - ``apb_prdata``
      - 0 at the end of every access that ends with ``apb_pslverr``
@@ -707,23 +708,9 @@ gives.
    * - RW* write while ``ENABLE`` is 1 or ``IDLE`` is 0
      - The access ends with ``apb_pslverr`` and the register keeps its
        value. A read of the same register succeeds.
-   * - APB access during a core reset
-     - An access whose setup phase is at or after the third ``pclk`` edge
-       after ``core_rst_n`` falls, and before the third edge after it
-       rises, ends with ``apb_pslverr`` after at most 4 wait states, reads 0
-       and has no effect.
-   * - APB access in progress when ``core_rst_n`` falls, or beginning in
-       the next 3 ``pclk`` cycles
-     - The access ends within the usual 8 ``pclk`` cycles, either with
-       ``apb_pslverr`` or normally. If it ends with ``apb_pslverr`` it has had
-       no effect. If it ends normally it has been performed once, either
-       before the reset, which then clears a written register with all the
-       others, or after it, in which case the written value stays. A read
-       that ends normally returns the register's value at that moment.
-   * - APB access that begins in the first 3 ``pclk`` cycles after
-       ``core_rst_n`` rises
-     - The access may end with ``apb_pslverr``, reading 0 and without
-       effect, or may complete normally.
+   * - APB access near a core reset
+     - The outcome follows from the ``pclk`` edge that takes the access, as
+       table *APB access around a core reset* gives.
    * - APB reset in mid-access
      - The write takes effect whole or not at all, and a read returns
        nothing. The core runs on.
@@ -773,3 +760,49 @@ gives.
      - The offered row stays stable. Issue stops once the output buffer has
        no free entry beyond the rows in flight, and no row is lost or
        reordered. Fills and command acceptance go on.
+
+APB access around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave takes an access at the ``pclk`` edge that begins its setup
+phase. When the access directly follows one that the core answered, the
+handshake of that one may still be coming to rest, and the access is then
+taken at the first edge at which it has, at most two edges later. The slave
+ends the access itself, at once, when ``core_rst_n`` was low at the ``pclk``
+edge two edges before the taking edge. Otherwise it passes the access to the
+core, which answers at the third ``core_clk`` edge after the taking edge. The
+core performs the access when ``core_rst_n`` was high at the first
+``core_clk`` edge after the taking edge, and otherwise ends it with
+``apb_pslverr``.
+
+In the table, edge n after a change of ``core_rst_n`` is the n-th rising
+``pclk`` edge after it. A change within the setup or hold window of an edge
+may be seen one edge later, as section *Resets* gives. No outcome is left
+free, but the first row depends on the phase of ``core_clk`` at the taking
+edge, which a testbench must then know.
+
+.. list-table:: APB access around a core reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge that takes the access
+     - outcome
+   * - before ``core_rst_n`` falls
+     - Performed when a ``core_clk`` edge lies between the taking edge and
+       the fall, which is always so when the fall comes one ``core_clk``
+       period or more after it. The access ends normally, a read returns
+       the value from before the reset, and a written register is then
+       cleared by the reset with all the others. Otherwise the access ends
+       with ``apb_pslverr``, reads 0 and has no effect.
+   * - edge 1 or 2 after the fall
+     - The core answers. The access ends with ``apb_pslverr`` after at
+       least one wait state, reads 0 and has no effect, when ``core_rst_n``
+       is still low at the first ``core_clk`` edge after the taking edge. A
+       reset that has ended by then has no part in the access, which is
+       performed, and a written value stays.
+   * - from edge 3 after the fall to edge 2 after the rise
+     - The access ends with ``apb_pslverr`` with no wait state, reads 0 and
+       has no effect. When ``core_rst_n`` is low at no ``pclk`` edge, this
+       range is empty and the APB side never sees the reset.
+   * - edge 3 after the rise, or later
+     - Performed normally, since the core has left its reset.

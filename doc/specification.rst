@@ -570,8 +570,9 @@ flip-flop has an asynchronous reset. Every flip-flop uses a synchronous
 reset or none, and data registers have none. Both clocks must run while a
 reset port is low, and the minimum time low of each port is given in
 *Prattle-MC interface*, section *Resets*. The testbench holds
-each port low for at least its minimum, and sweeps ``core_rst_n`` pulses of
-the minimum width against APB accesses in flight.
+each port low for at least its minimum, sweeps ``core_rst_n`` pulses of the
+minimum width against APB accesses in flight, and takes one access at each
+``pclk`` edge around a longer core reset.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1

@@ -1975,6 +1975,77 @@ module prattle_mc_tb;
     end
   endtask
 
+  // A core reset falls 2 ns after pclk edge 0 and rises 2 ns after edge 8, and one access is taken at edge
+  // edge_index. Edges up to 0 are answered by the core before its reset acts, edges 1 and 2 by the core in
+  // its reset, edges 3 to 10 at once by the apb side, and accesses from edge 11 on are performed.
+  localparam int RESET_EDGES = 8;
+
+  task automatic access_at_reset_edge(int edge_index);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    int waits;
+    bit write;
+    bit performed;
+    string what;
+
+    address = REF_BASE + 12'h018;
+    value = 32'h0123_4000 + 32'(edge_index + 2);
+    write = edge_index > 0;
+    performed = edge_index <= 0 || edge_index > RESET_EDGES + 2;
+    what = $sformatf("apb: %s at pclk edge %0d of a core reset from edge 0 to %0d", write ? "write" : "read",
+                     edge_index, RESET_EDGES);
+
+    // a read finds the value written before, and the handshake is at rest
+    if (!write) begin
+      write_register(address, value);
+    end
+    repeat (6) @(negedge pclk);
+
+    @(posedge pclk);
+    fork
+      begin
+        repeat (edge_index + 1) @(posedge pclk);
+        apb_access(write, address, value, read_data, error, aborted, waits);
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #2.0;
+        reset_slack = 1;
+        core_rst_n = 1'b0;
+        repeat (RESET_EDGES) @(posedge pclk);
+        #2.0;
+        core_rst_n = 1'b1;
+      end
+    join
+
+    expected = (performed && !write) ? value : 32'h0;
+    if (error == performed || read_data != expected || waits > 8) begin
+      fail($sformatf("%s: apb_pslverr %b after %0d wait states, read %h", what, error, waits, read_data));
+    end
+    if (edge_index >= 1 && edge_index <= 2 && waits == 0) begin
+      fail($sformatf("%s: ended with no wait state, before the core could answer", what));
+    end
+    if (edge_index >= 3 && edge_index <= RESET_EDGES + 2 && waits != 0) begin
+      fail($sformatf("%s: %0d wait states where the apb side answers at once", what, waits));
+    end
+
+    // only a write performed after the reset leaves a value
+    repeat (4) @(negedge pclk);
+    read_register(address, readback);
+    expected = (performed && write) ? value : 32'h0;
+    if (readback != expected) begin
+      fail($sformatf("%s: register reads %h afterwards, expected %h", what, readback, expected));
+    end
+    if (readback != 0) begin
+      write_register(address, 32'h0);
+    end
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] status;
@@ -2121,6 +2192,11 @@ module prattle_mc_tb;
     end
     $display("apb: of %0d writes meeting a core reset, %0d ended with apb_pslverr, %0d took effect, %0d were cleared",
              sweep_errors + sweep_kept + sweep_cleared, sweep_errors, sweep_kept, sweep_cleared);
+
+    // one access at each pclk edge around a core reset
+    for (int edge_index = -1; edge_index <= RESET_EDGES + 4; edge_index++) begin
+      access_at_reset_edge(edge_index);
+    end
   endtask
 
   // wait for the bursts from before a reset, then predict from new pictures
