@@ -321,7 +321,8 @@ set hold_classes [hold_buffer_classes $before_hold]
 set hold_buffers [tcl::mathop::+ {*}[dict values $hold_classes]]
 
 detailed_placement
-optimize_mirroring
+
+# no mirroring pass, as in the placement stage
 global_connect
 
 check_placement -verbose

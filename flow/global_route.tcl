@@ -47,7 +47,7 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 repair_antennas
 check_antennas -report_file $reports/global_route_antennas.rpt
 
-optimize_mirroring
+# no mirroring pass, as in the placement stage
 global_connect
 check_placement -verbose
 check_supplies

@@ -25,7 +25,12 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 
 detailed_placement
-optimize_mirroring
+
+# No mirroring pass. OpenROAD's optimize_mirroring visits nets of equal
+# length in the order of their addresses in memory, so two runs of one
+# database can mirror different cells: in r16 the tree stage of two clean
+# builds mirrored 15,444 and 15,445 cells, and every later stage differed.
+# The pass gained 1.0 to 1.2% of HPWL in each stage.
 global_connect
 
 check_placement -verbose
