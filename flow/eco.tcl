@@ -106,11 +106,16 @@ foreach line [balance_port_registers 40] {
 # repairs
 # The changes are made on the routed parasitics. Slew and capacitance keep
 # a margin, since a new buffer's wires are estimated until extraction.
+# Sign-off's goals are +10 ps of setup at SS and +5 ps of hold. In r15, with
+# margins of 5 ps, extraction of the rerouted nets took more than 3.5 ps of
+# setup at SS and 4.1 ps of hold at FF from this stage's figures, and
+# sign-off then read 0.7 ps more setup and 2.1 ps more hold than the final
+# stage. The final stage's threshold swaps restore the last of the setup.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 set before_hold [instance_names]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set hold_classes [hold_buffer_classes $before_hold]
 
 # Only new and resized cells move; the others are locked while the rows are

@@ -23,7 +23,9 @@ read_spef -corner fast $spef
 # The repair stage estimates the nets that it reroutes, and extraction can
 # still find a few picoseconds of setup missing. The cells of such paths move
 # to the next faster threshold voltage, which keeps their outline and pins,
-# so the wires and their parasitics stay as they are.
+# so the wires and their parasitics stay as they are. Swaps go on until
+# +12 ps at SS, 2 ps above sign-off's goal, since sign-off read 0.7 ps above
+# this stage in r15 and the gap is not always in the design's favour.
 proc faster_master {master} {
   set name [$master getName]
   foreach {from to} {_R _L _L _SL} {
@@ -39,9 +41,9 @@ proc faster_master {master} {
 }
 
 set swapped {}
-for {set pass 0} {$pass < 20 && [worst_slack -corner slow -max] < 2} {incr pass} {
+for {set pass 0} {$pass < 20 && [worst_slack -corner slow -max] < 12} {incr pass} {
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 2] {
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 12] {
     foreach point [get_property $path_end points] {
       set inst [[get_property $point pin] instance]
       if {$inst eq "NULL"} {

@@ -101,3 +101,16 @@ built = "build/handoff/prattle_mc_*.lib"
 [[rebuilt]]
 committed = "views/prattle_mc.sdc"
 built = "build/handoff/prattle_mc.sdc"
+
+# closure margins
+# The goals leave room for the few picoseconds by which the flow's own
+# timing differs from sign-off's. The repair stage takes its margins from
+# them.
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
