@@ -16,6 +16,7 @@ export QT_QPA_PLATFORM = offscreen
 -include flow/synth.mk
 -include flow/own_checks.mk
 -include flow/analyses.mk
+-include flow/proofs.mk
 
 .PHONY: synth floorplan pdn scan global_place chains place cts global_route route eco final gds ci-flow check-floorplan early bench model-test ci FORCE
 .DELETE_ON_ERROR:
