@@ -71,7 +71,7 @@ def yosys(script_text, folder, name):
 
 def rtlil_ports(path, module):
     ports = []
-    pattern = re.compile(r"^\s*wire (?:width (\d+) )?(input|output) \d+ \\(\S+)")
+    pattern = re.compile(r"^\s*wire (?:width (\d+) )?(?:upto )?(?:offset -?\d+ )?(input|output) \d+ \\(\S+)")
     inside = False
     for line in path.read_text().splitlines():
         if line.startswith("module "):
@@ -92,14 +92,16 @@ def local(prefix, name):
 
 def module_ports(path, module):
     text = path.read_text()
-    match = re.search(r"module\s+" + module + r"\b.*?\((.*?)\);", text, re.S)
+    match = re.search(r"module\s+" + module + r"\b\s*(?:#\s*\([^()]*\)\s*)?\((.*?)\);", text, re.S)
     if not match:
         raise RuntimeError(f"no module {module} in {path}")
     names = []
     for item in match.group(1).split(","):
         words = re.sub(r"\[.*?\]", " ", item).split()
-        if words:
+        if words and words[0] == "input":
             names.append(words[-1])
+    if not names:
+        raise RuntimeError(f"no inputs found for module {module} in {path}")
     return names
 
 
@@ -108,20 +110,31 @@ def declaration(direction, width, name):
     return f"{direction}{size} {name}"
 
 
+def environments(case):
+    found = case.get("environment", [])
+    return found if isinstance(found, list) else [found]
+
+
 def environment_instance(case, signals):
-    if "environment" not in case:
-        return []
-    module = case["environment"]["module"]
-    names = module_ports(ROOT / case["environment"]["file"], module)
-    renamed = case["environment"].get("connect", {})
+    lines = []
     check = 1 if case.get("check_environment") else 0
-    connections = []
-    for name in names:
-        signal = renamed.get(name, name)
-        if signal not in signals:
-            raise RuntimeError(f"environment port {name} matches no signal of the proof")
-        connections.append(f"    .{name} ({signals[signal]})")
-    return [f"  {module} #(.CHECK({check})) environment (", ",\n".join(connections), "  );"]
+    for number, environment in enumerate(environments(case)):
+        module = environment["module"]
+        names = module_ports(ROOT / environment["file"], module)
+        renamed = environment.get("connect", {})
+        connections = []
+        for name in names:
+            # a list is joined, most significant part first
+            parts = renamed.get(name, name)
+            parts = parts if isinstance(parts, list) else [parts]
+            missing = [part for part in parts if part not in signals]
+            if missing:
+                raise RuntimeError(f"environment port {name} matches no signal of the proof ({missing[0]})")
+            joined = ", ".join(signals[part] for part in parts)
+            connections.append(f"    .{name} ({joined if len(parts) == 1 else '{' + joined + '}'})")
+        parameter = environment.get("check", check)
+        lines += [f"  {module} #(.CHECK({parameter})) environment_{number} (", ",\n".join(connections), "  );"]
+    return lines
 
 
 def assumptions(case, reset):
@@ -294,15 +307,15 @@ def build(case, folder, files):
 def prove(case, folder, timeout):
     engines = case.get("engines", ["smtbmc yices"])
     sources = ["design.il", "proof_top.v"]
-    if "environment" in case:
-        sources.append(str(ROOT / case["environment"]["file"]))
+    files = sorted({environment["file"] for environment in environments(case)})
+    sources += [str(ROOT / name) for name in files]
     depth = case.get("depth", 1 if case.get("method") == "correspondence" else 20)
     lines = ["[options]", "mode prove", f"depth {depth}", f"timeout {timeout}", "", "[engines]"]
     lines += engines + ["", "[script]"]
     lines.append("read_rtlil design.il")
     lines.append("read_verilog -formal proof_top.v")
-    if "environment" in case:
-        lines.append(f"read_verilog -formal {Path(case['environment']['file']).name}")
+    for name in files:
+        lines.append(f"read_verilog -formal {Path(name).name}")
     lines += ["prep -flatten -top proof_top", "", "[files]"]
     lines += [str(folder / name) if not name.startswith("/") else name for name in sources]
     (folder / "proof.sby").write_text("\n".join(lines) + "\n")
