@@ -359,7 +359,7 @@ def main():
         if arguments.only and case["name"] not in arguments.only:
             continue
         ran += 1
-        folder = Path(arguments.build) / case["name"]
+        folder = Path(arguments.build).resolve() / case["name"]
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
