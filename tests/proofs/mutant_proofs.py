@@ -307,7 +307,7 @@ def build(case, folder, files):
 def prove(case, folder, timeout):
     engines = case.get("engines", ["smtbmc yices"])
     sources = ["design.il", "proof_top.v"]
-    files = sorted({environment["file"] for environment in environments(case)})
+    files = sorted({environment["file"] for environment in environments(case)} | set(case.get("sources", [])))
     sources += [str(ROOT / name) for name in files]
     depth = case.get("depth", 1 if case.get("method") == "correspondence" else 20)
     lines = ["[options]", "mode prove", f"depth {depth}", f"timeout {timeout}", "", "[engines]"]
