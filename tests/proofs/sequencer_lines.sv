@@ -98,7 +98,6 @@ module sequencer_lines #(
   assign count[0] = count_0;
   assign count[1] = count_1;
 
-  wire [3:0] luma_rows_m1 = tall[count_context] ? 4'd14 : 4'd10;
   wire [3:0] rows_m1 = (tall[count_context] ? 4'd7 : 4'd3) + ((count_component == 2'd0) ? 4'd7 : 4'd3);
 
   genvar c;
@@ -112,8 +111,7 @@ module sequencer_lines #(
         wire [10:0] lines_m1 = last_line - first_line;
         // rows of the luma pass that have issued: all loaded rows but the one in stage A
         wire        held = stage_a_valid && lookup_context == c && lookup_component == 2'd0;
-        wire [3:0]  loaded_rows = count_row;
-        wire [3:0]  issued_rows = loaded_rows - (held ? 4'd1 : 4'd0);
+        wire [3:0]  issued_rows = count_row - (held ? 4'd1 : 4'd0);
         wire        issued_any = issued_rows != 4'd0;
         wire [15:0] issued_y = row_top[c] + issued_rows - 16'd1;
         wire [10:0] issued_offset = (clamp(issued_y, height_m1) >> 2) - first_line;

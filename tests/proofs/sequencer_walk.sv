@@ -78,7 +78,6 @@ module sequencer_walk #(
   assign count[0] = count_0;
   assign count[1] = count_1;
 
-  wire [3:0] luma_rows_m1 = tall[count_context] ? 4'd14 : 4'd10;
   wire [3:0] rows_m1 = (tall[count_context] ? 4'd7 : 4'd3) + ((count_component == 2'd0) ? 4'd7 : 4'd3);
 
   genvar c;
