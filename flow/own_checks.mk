@@ -1,5 +1,6 @@
-# Checks of the final layout beside the sign-off command. Each stops make on
-# a miss or when it cannot run, so run them with -k to see every result.
+# Checks of the final layout beside the sign-off command, and the proofs of
+# the surviving mutants. Each stops make on a miss or when it cannot run, so
+# run them with -k to see every result.
 
 OWN_DIR ?= build/own_checks
 OWN_THREADS ?= 4
@@ -16,7 +17,7 @@ BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 .PHONY: own-checks own-reset-x own-scan-shift own-placement own-floorplan own-cells own-power own-activity
 .PHONY: own-cases own-case-reset-x own-case-scan-select own-case-scan-cut own-case-slvt own-case-gates own-case-power
 
-own-checks: own-reset-x own-scan-shift own-placement own-floorplan own-cells own-power
+own-checks: own-reset-x own-scan-shift own-placement own-floorplan own-cells own-power mutant-proofs
 
 # cell models from the kit's Liberty, typical corner
 $(CELL_MODELS): scripts/cell_models.tcl
