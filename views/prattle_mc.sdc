@@ -31,8 +31,8 @@ set_load 10 [all_outputs]
 # The tree is built. Port budgets count from the register clocked nearest
 # the mean arrival of its clock in the final layout.
 set_propagated_clock [all_clocks]
-set core_outside [list -clock core_clk -reference_pin [get_pins {u_weighted.g_lane[3].u_lane.g_hold[0].entry[17]_reg/CLK}]]
-set apb_outside [list -clock pclk -reference_pin [get_pins {apb_request_wdata[13]_reg/CLK}]]
+set core_outside [list -clock core_clk -reference_pin [get_pins {u_output.pred_data[32]_reg/CLK}]]
+set apb_outside [list -clock pclk -reference_pin [get_pins {apb_prdata[8]_reg/CLK}]]
 
 # axi read, from the memory fabric
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
