@@ -180,6 +180,36 @@ stage did not produce the figure.
      - 0 router
      - 7,934.8 (sign-off)
      - `r13 to r15: closure in the repair stage <r15_eco_closure.rst>`_
+   * - r16a, r16b
+     - 0788fd6, two clean clones side by side
+     - global routing; the stage databases compared (the stage reports were overwritten by r17)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - `r16 and r17: a repeatable build <r16_repeatable_build.rst>`_
+   * - r16t
+     - 664d3d6 with the new margins, on r12's routed database
+     - repair and final stages; sign-off's timing checks alone
+     - +12.7 (flow), +16.2 (sign-off)
+     - 0
+     - +8.8 (fast)
+     - 0
+     - ``-``
+     - ``-``
+     - `r16 and r17: a repeatable build <r16_repeatable_build.rst>`_
+   * - r17a, r17b
+     - b4c3915, r16's clones from placement on; sign-off on r17b at 33f67ec and e17dd9e
+     - GDS and hand-off views, equal in both; sign-off runs so17 (PASS) and so18 (release)
+     - +13.4 (flow), +12.5 (sign-off)
+     - 0
+     - +9.2 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,956.6 (sign-off)
+     - `r16 and r17: a repeatable build <r16_repeatable_build.rst>`_
 
 RTL freeze
 ----------
