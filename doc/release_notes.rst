@@ -1,6 +1,79 @@
 Prattle-MC release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the repository at the commit that the README names for it.
+Its figures come from run r17, two builds of commit b4c3915 made side by
+side at eight threads (r17a and r17b), each in its own clone with the
+specification's locked limits in place. Every stage database and every
+hand-off view that sign-off's rebuilt check compares came out the same
+byte for byte in both. The views of r17a were committed, and ``make
+signoff`` then ran on r17b (so17), so that its rebuilt check compares one
+build's views with the other's. The record *r16 and r17: a repeatable
+build* gives the comparison stage by stage.
+
+The RTL, the constraints and the outline are those of release 1.1. What
+changed:
+
+* The placement, tree and global-route stages no longer run OpenROAD's
+  ``optimize_mirroring``. It visits nets of equal length in the order of
+  their addresses in memory, so two builds of one commit mirrored one cell
+  differently after the tree (r16), and every later stage and the hand-off
+  views differed. That is why a clean build of release 1.1 failed the
+  rebuilt check. Without it the wires are 1.2% longer.
+* The repair stage works to +15 ps of setup and +10 ps of hold, and the
+  final stage's threshold swaps go on until +12 ps at SS. Sign-off holds
+  +10 ps of setup and +5 ps of hold as goals.
+* The bench checks that no bank is enabled on an idle slice (in the bank
+  model, on RTL and netlists alike), checks every burst of the cache's
+  replacement order with lines used at the same edge, and takes an APB
+  access at each ``pclk`` edge around a core reset. *Prattle-MC
+  specification* states when a bank may be enabled and the order of
+  replacement; *Prattle-MC interface* gives one outcome for each edge
+  around a core reset.
+* ``make mutant-proofs``, part of ``make own-checks``, proves by induction
+  that the three surviving mutants change no port of their unit, with the
+  rules they need from the neighbouring units proved in turn.
+* The floorplan's pin comment names chain 0, not the ``pclk`` chain, as the
+  chain whose ports sit beside APB.
+* The hand-off views were rebuilt from r17a's database.
+
+Checks of 1.2
+-------------
+
+* so17, the whole run with ``--record`` on r17b (commit 33f67ec): SIGNOFF
+  PASS, 30 checks passed, rebuilt among them (r17a's committed views equal
+  r17b's build). Setup +12.5 ps at SS, hold +9.2 ps at FF, both above the
+  goals; port registers 32.4 ps from the mean at FF against 47.15 ps;
+  clock-pin slew 37.1 ps at TT; power 49.8 mW; IR drop 0.92% and 1.00%;
+  mutants 93.3% and 95%; coverage 100% of lines and branches; faults 13 of
+  13; 0 router violations, drc and lvs passed; cell area 7,956.6 um2.
+* so18, the whole run with ``--release`` on r17b (commit e17dd9e): SIGNOFF
+  PASS, 31 checks passed, record among them (24 of 24 figures within 2% of
+  so17's).
+* own17, ``make own-checks`` on r17b: reset X 0 of 16,212 samples unknown;
+  scan shift 16 of 16 chains; floorplan and scan targets pass at 54.1%
+  placed and 55.9% final; SLVT 0.5% of cells; 97.0% of flip-flops behind
+  clock gates; idle 14.2% and half load 57.5% of full-load power; mutant
+  proofs 14 of 14 as expected.
+
+Open in 1.2
+-----------
+
+* The clock tree's aims (insertion 363.5 ps against 320 ps, skew 101.8 ps
+  against 60 ps at SS).
+* Hold buffers: 3,082, against the aim of 1,500 and 11.0% over release
+  1.1's 2,776 where the aim was 5%. Most of the rise (277) is in the
+  global-route stage, after the mirroring pass was taken out.
+* Three surviving mutants (23, 28 and 107 in so17's draw), each proved to
+  change no port of its unit under two stated assumptions (``scan_en`` at
+  0, and the APB request changing at most once in ten ``core_clk``
+  cycles). The README gives them.
+* 8 of the rtl check's 28,129 compare points rest on random simulation.
+* Repeatability was shown on this machine at the pinned thread count only.
+
 Release 1.1
 -----------
 

@@ -278,3 +278,22 @@ Own checks own17 on r17b
 
 Not run on r17: ``make analyses`` (the analyses of record *r15 analyses:
 power, gating, IR drop and timing* are of r15's database).
+
+Release run so18 on r17b (commit e17dd9e)
+-----------------------------------------
+
+With so17's figures committed in ``runs/signoff.csv``, the release run
+followed on the same build:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       13 of 13 items passed
+    PASS  record       24 of 24 items passed
+    SIGNOFF PASS prattle_mc: 31 passed; not applicable: frozen, antenna, levels
+
+Not run: a whole build of the release commit from a clean checkout
+followed by ``make signoff``. r17b was a clean clone of commit 0788fd6,
+pulled to b4c3915 before its placement stage; its earlier stage databases
+are those of the clean builds r16a and r16b, equal byte for byte.

@@ -9,98 +9,117 @@ hardened flat on ASAP7 as the level `prattle_mc`, with six
 `fakeram7_64x256` banks, clocked at 943 ps (`core_clk`, SS corner) and
 configured over APB on `pclk`. It is built at 4 filter columns.
 
-Version 1.1. The design is described in *Prattle-MC specification*, its
+Version 1.2. The design is described in *Prattle-MC specification*, its
 ports and registers in *Prattle-MC interface*, what the SoC must provide in
 *Prattle-MC integration notes* (with *Prattle-MC pin table*), and the
 review of the plan in *Prattle-MC design review*, all under `doc/`. What
 each release contains and leaves out is in *Prattle-MC release notes*. The
 runs that produced the figures below are recorded in `runs/`.
 
-![routed layout, run r15: banks grey, cache and aligner orange, filters blue, lanes green, control magenta, clock tree red](runs/images/r15_final_small.png)
+![routed layout, run r17: banks grey, cache and aligner orange, filters blue, lanes green, control magenta, clock tree red](runs/images/r17_final_small.png)
 
 ## Status
 
-Release 1.1 is signed off: the whole sign-off run so15 ended in SIGNOFF
-PASS. Its figures come from run r15. Run r12 built commit 311584e from
-synthesis to the hand-off views in a clean clone with the specification's
-locked limits in place; r15 took r12's routed database, whose stage inputs
-are unchanged, and ran the repair stage, the final stage and the hand-off
-views of commit 55cbdd5 in a clone of the same kind. On that database,
-`make signoff` at commit fbdd408 ran the whole sign-off (so15) and the own
-checks (own15), and the release run so16 followed at commit ef62b75.
-Release 1.1 is commit ef62b75, the commit of its release run; the commits
+Release 1.2 is signed off. Its figures come from run r17: two builds of
+commit b4c3915, r17a and r17b, made side by side at eight threads in two
+clones with the specification's locked limits in place. Every stage
+database and every hand-off view came out the same byte for byte in both
+(the GDS differs only in its date fields). The views of r17a were
+committed (commit 33f67ec), and `make signoff` then ran on r17b at that
+commit: the whole sign-off run so17, whose rebuilt check compares r17a's
+committed views with r17b's build, and the own checks own17. The release
+run so18 followed at commit e17dd9e, which is release 1.2; the commits
 after it add only its records and documents.
 
-* so15, `signoff run --record`: SIGNOFF PASS, 30 checks passed.
-* so16, `signoff run --release`: SIGNOFF PASS, 31 checks passed, record
-  among them (24 of 24 figures within 2% of so15's).
-* own15, `make own-checks`: every own check passes.
+* so17, `signoff run --record`: SIGNOFF PASS, 30 checks passed, rebuilt
+  among them (5 of 5 views equal).
+* so18, `signoff run --release`: SIGNOFF PASS, 31 checks passed, record
+  among them (24 of 24 figures within 2% of so17's).
+* own17, `make own-checks`: every own check passes, the mutant proofs
+  among them (14 of 14 as expected).
 
-Release 1.0 (commit abce458, run r12) was not signed off. Its one miss, a
-scan chain's last flop clocked 49.0 ps after the registers' mean at SS
-against 47.15 ps, is closed in the repair stage: the flow now counts the
-chain ends as port registers and moves a late one up its tree. The same
-stage sizes the tree buffers down, which brought the final utilization
-inside the own window, and reads the constraints after the routed
-parasitics, so that its port budgets count from the register that sign-off
-takes. The record *r13 to r15: closure in the repair stage* gives the runs.
+What was shown about repeatability. Release 1.1's views did not repeat: a
+build of its commit from a clean checkout wrote other Liberty models and
+another integration SDC, and failed the rebuilt check. Two clean builds of
+one commit (r16) agreed with each other and with r12 from synthesis
+through placement, and all three parted at the clock tree stage, where
+OpenROAD's `optimize_mirroring` mirrored 15,444 cells in one build and
+15,445 in another. It visits nets of
+equal length in the order of their addresses in memory. The flow no longer
+runs it. Detailed routing, global routing, and extraction with the repair
+stage each gave the same database twice from one input, and r17 then
+repeated from placement to the hand-off views. Builds were compared on
+this machine only, at the pinned thread count; whether another machine
+gives the same databases was not tried. Record *r16 and r17: a repeatable
+build* gives the comparisons and the lines that differed.
 
 The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 151.20 um (34,292.16 um2), which the specification's limits hold as a goal.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS with OCV, `core_clk` 943 ps | 0 ps | +5.4 ps at SS, +167.2 ps at TT, +228.1 ps at FF in func; +5.44 ns in shift (+4.7 ps at SS in the flow's own extraction) | so15 |
-| hold | 0 ps | +5.1 ps at SS, +5.4 ps at TT, +3.9 ps at FF | so15 |
-| port budgets (AXI 50%, command 40%, prediction 40%, APB 50%) | as set | in `flow/constraints/func.sdc`; sdc, constrained and exceptions passed; every port group's slack is in the r15 analyses record | so15, r15 |
-| port registers from the mean clock arrival | 5% of the period, 47.15 ps | 37.7 ps at SS, 31.9 ps at TT, 32.5 ps at FF, over 887 registers with the scan chain ends | so15 |
-| clock-pin slew at TT | 60 ps | 33.6 ps | so15 |
-| clock tree, `core_clk` at SS | aims: insertion 320 ps, skew 60 ps | 360.6 ps and 90.1 ps (aims missed) | r15 |
-| hold buffers | aim: under 1,500 | 2,441 after the tree (529 on shift paths), 2,776 in all (aim missed) | r12, r15 |
-| outline | 3:2 at 54% of the core outside the keep-out | 226.80 x 151.20 um; 54.1% placed, 55.8% at the final database, both inside the own window of 54% plus or minus 2 | own15 |
+| setup at SS with OCV, `core_clk` 943 ps | 0 ps; goal +10 ps | +12.5 ps at SS (`cmd_mv[11]` to `u_address.window_left_split[15]_reg`), +144.2 ps at TT, +213.5 ps at FF in func; +5.45 ns in shift (+13.4 ps at SS in the flow's own extraction) | so17, r17 |
+| hold, both modes | 0 ps; goal +5 ps | +25.9 ps at SS, +16.5 ps at TT, +9.2 ps at FF (`scan_in[5]` to a scan input) | so17 |
+| port budgets (AXI 50%, command 40%, prediction 40%, APB 50%) | as set | in `flow/constraints/func.sdc`; sdc, constrained and exceptions passed | so17 |
+| port registers from the mean clock arrival | 5% of the period, 47.15 ps | 29.8 ps at SS, 31.3 ps at TT, 32.4 ps at FF, over 887 registers with the scan chain ends | so17 |
+| clock-pin slew at TT | 60 ps | 37.1 ps | so17 |
+| clock tree, `core_clk` at SS | aims: insertion 320 ps, skew 60 ps | 363.5 ps and 101.8 ps (aims missed) | r17 |
+| hold buffers | aim: under 1,500; within 5% of r15's 2,776 | 2,441 after the tree, 610 at global routing, 31 in the repair stage, 3,082 in all (both missed) | r17 |
+| outline | 3:2 at 54% of the core outside the keep-out | 226.80 x 151.20 um; 54.1% placed, 55.9% at the final database, both inside the own window of 54% plus or minus 2 | own17 |
 | keep-out, north-east | 20% x 25% | 45.36 x 37.80 um, blocked on M1 to M9 | r12 |
-| pin edges, layers, chains | west, east, south; M1 to M7; 16 chains | passed `scripts/check_floorplan.py` on the placed and final databases | own15 |
-| SLVT share of cells | at most 32% | 0.3% | own15 |
-| flip-flops behind clock gates | at least 90% | 97.0% | own15 |
-| cells | about 50,000 | 48,271 placed, 52,753 final | r12, own15 |
-| bi-predicted 8x8 block, scaled to 8 columns | at most 90 cycles | 148 x 4 / 8 = 74 | so15 |
-| uni-predicted 8x8 block, scaled to 8 columns | at most 45 cycles | 74 x 4 / 8 = 37 | so15 |
-| first row after accept | at most 24 cycles | 20 | so15 |
-| bench, mutants, coverage | every run; 85% and 70% caught; 90% of lines and branches | 16 of 16 bench items; 90% and 90%; 100% and 100%; gatesim, equiv and rtl passed | so15 |
-| planted faults of the design review | each caught | 13 of 13 | so15 |
-| routing, DRC, LVS | no marker, no error | 0 router violations, drc and lvs passed | so15 |
-| slew, capacitance | Liberty's limits | all pins within the limits; worst slew 285 ps against 320 ps | so15 |
-| static IR drop, bump plan of the integration notes | at most 2% per rail | 0.94% on VDD, 1.03% on VSS; power 49.7 mW on the workload at TT | so15 |
-| idle power over full load | at most 15% | 14.2% | own15 |
-| half-load power over full load | at most 60% | 57.6% | own15 |
-| scan shift, reset X | every chain, no unknown control output | 16 of 16 chains; 0 of 16,212 samples unknown | own15 |
+| pin edges, layers, chains | west, east, south; M1 to M7; 16 chains | passed `scripts/check_floorplan.py` on the placed and final databases | own17 |
+| SLVT share of cells | at most 32% | 0.5% | own17 |
+| flip-flops behind clock gates | at least 90% | 97.0% | own17 |
+| cells | about 50,000 | 53,058 final | own17 |
+| bi-predicted 8x8 block, scaled to 8 columns | at most 90 cycles | 148 x 4 / 8 = 74 | so17 |
+| uni-predicted 8x8 block, scaled to 8 columns | at most 45 cycles | 74 x 4 / 8 = 37 | so17 |
+| first row after accept | at most 24 cycles | 20 | so17 |
+| bench, mutants, coverage | every run; 85% and 70% caught; 90% of lines and branches | 16 of 16 bench items; 93.3% and 95%; 100% and 100%; gatesim, equiv and rtl passed | so17 |
+| surviving mutants | a test, or a proof that no port changes | 3 survivors, each proved by `make mutant-proofs` | own17 |
+| planted faults of the design review | each caught | 13 of 13 | so17 |
+| routing, DRC, LVS | no marker, no error | 0 router violations, drc and lvs passed | so17 |
+| slew, capacitance | Liberty's limits | all pins within the limits; worst slew 286 ps against 320 ps | so17 |
+| static IR drop, bump plan of the integration notes | at most 2% per rail | 0.92% on VDD, 1.00% on VSS; power 49.8 mW on the workload at TT | so17 |
+| idle power over full load | at most 15% | 14.2% | own17 |
+| half-load power over full load | at most 60% | 57.5% | own17 |
+| scan shift, reset X | every chain, no unknown control output | 16 of 16 chains (8,430 scan flops, longest 557); 0 of 16,212 samples unknown | own17 |
 
-The analyses of `make analyses` on r15's database are recorded in
-*r15 analyses: power, gating, IR drop and timing*: power by unit and class
-at TT (33.6 mW at full load with the banks' typical-only 17.9 mW), what
-clock gating (54.0% of the cells' power at full load) and isolation (1.6%)
-save, static IR drop per rail (0.75% and 0.79% in OpenROAD's solver), and
-timing per mode and corner with each port group against its budget.
+The analyses of `make analyses` were not run on r17. The record *r15
+analyses: power, gating, IR drop and timing* gives them for r15's
+database: power by unit and class at TT (33.6 mW at full load with the
+banks' typical-only 17.9 mW), what clock gating (54.0% of the cells' power
+at full load) and isolation (1.6%) save, static IR drop per rail (0.75%
+and 0.79% in OpenROAD's solver), and timing per mode and corner with each
+port group against its budget.
 
 Open, each with its figure and cause:
 
 * The tree misses its aims of 320 ps of insertion and 60 ps of skew at SS
-  (360.6 ps and 90.1 ps in r15), and the hold buffers exceed the aim of
-  1,500 (2,776). The tree builder balances the 280 gated branches against
-  the free ones with delay buffers (51 BUFx24 in r15), and the finer leaf
-  clusters of r11 and r12 raised the hold buffers by about 500.
-* Five mutants survive in so15's draw. None is answered by a test yet. By
-  reading the RTL, three change no output in any reachable state (the
-  context release bit, the filling bit in the eviction choice, and the
-  row-first term of a filter column), one changes only a bank's chip
-  enable while its data is unused (the bench can't see the bank's pins:
-  the sign-off's design check refuses a bind into the bank model), and
-  one changes which of two lines used at the same edge counts as older,
-  which the specification leaves open. The mutants check passes at 90%
-  and 90%.
+  (363.5 ps and 101.8 ps in r17). The tree builder balances the 280 gated
+  branches against the free ones with delay buffers.
+* Hold buffers: 3,082 in r17, over the aim of 1,500 and 11.0% over r15's
+  2,776 where the aim was 5%. Without the mirroring pass the global-route
+  stage added 610 where r12's added 333, 415 of them on input port paths;
+  which paths moved was not analysed.
+* Three mutants survive in so17's draw (23, 28 and 107; 107 is 108 in
+  so15's draw), and no test catches them. `make mutant-proofs` proves for
+  each, by k-induction on a miter of the unit against its mutated copy,
+  that no port of the unit changes in any state reachable from reset, and
+  proves the rules that each proof takes from the neighbouring units. Two
+  assumptions are not proved: `scan_en` held at 0 (functional mode), and
+  the APB side changing its request at most once in ten `core_clk` cycles,
+  since it comes from `pclk` flops. Mutants 18 and 110 of so15's draw are
+  now caught by the bench (`test=latency`, `test=flush_disable`).
 * The rtl check passes, but 8 of its 28,129 compare points
   (`backward_l[7]` of the horizontal filter's columns, among others) rest
-  on 20,000 random cycles rather than a proof (so15's note).
+  on 20,000 random cycles rather than a proof (so17's note).
+* Without the APB pacing above, a `PICTURE_SIZE` write can be accepted two
+  `core_clk` cycles after `ENABLE` is cleared while a command accepted in
+  between still runs, since `cmd_ready` and `IDLE` each lag a cycle, and
+  that command is then counted with one picture height and walked with
+  another; the proof of the picture size then fails at step 7. At the specified clocks
+  the APB handshake keeps two such writes far enough apart, so the
+  specification is met, but it rests on `pclk` being slow.
 
 ## Use
 
@@ -116,27 +135,30 @@ Open, each with its figure and cause:
 | `make handoff` | the hand-off views of the final database into `build/handoff/`: GDS, netlist, DEF, SPEF, the LEF abstract, Liberty models at SS, TT and FF, the integration SDC, and a comparison of each model with flat timing |
 | `make views` | copies the LEF, Liberty and SDC views from `build/handoff/` into `views/`, which the sign-off's rebuilt check compares with the ones just built, and rewrites the pin table `doc/pin_table.rst` from the abstract |
 | `make analyses` | power by unit and class at TT, the savings of clock gating and isolation, IR drop per rail, and timing per mode and corner, into `build/analyses/` |
-| `make own-checks` | the project's own checks on the final views: four-state reset simulation in Icarus, scan shift simulation of every chain, floorplan and scan targets on the placed and the final database, SLVT and gated-flop shares, idle and half-load power ratios |
+| `make own-checks` | the project's own checks on the final views: four-state reset simulation in Icarus, scan shift simulation of every chain, floorplan and scan targets on the placed and the final database, SLVT and gated-flop shares, idle and half-load power ratios, and `make mutant-proofs` |
+| `make mutant-proofs` | proofs by induction (SymbiYosys) that each surviving mutant changes no port of its unit, with the rules taken from the neighbouring units proved in turn, and control mutants that must fail |
 | `make own-cases` | each own check on its bad input, which it must fail |
 
 The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
-clean clone with an empty home folder it passed in about 19 minutes on 15
-cores (ci11, commit 9288218), with the function checks running beside the
-flow and a sign-off run beside both.
-`make signoff` runs outside CI. In r12, alone on the machine at eight
-threads, the flow took about 2 hours 20 minutes from a clean clone to the
-hand-off views (detailed routing 47 minutes, the repair stage 34). In r15
-the repair stage took 30 minutes and the final stage 5, and the sign-off
-run so15 33 minutes more. The flow's thread count is pinned at eight in
-the Makefile, since the stage stamps carry it.
+clean clone with an empty home folder it passed in about 24 minutes on 15
+cores beside two layout runs (ci13, commit 0e660c2), with the function
+checks running beside the flow and a sign-off run beside both.
+`make signoff` runs outside CI. With two builds side by side at eight
+threads each, the flow took about 45 minutes from a clean clone through
+global routing (r16), then 53 minutes for detailed routing, 31 for the
+repair stage, 5 for the final stage and about 13 for the hand-off views
+(r17); the sign-off run so17 took 35 minutes more, and the own checks
+with the mutant proofs about 20. The flow's thread count is pinned at eight in the Makefile, since
+the stage stamps carry it.
 
-To rebuild release 1.1: clone the repository with the specification's
+To rebuild release 1.2: clone the repository with the specification's
 locked limits in place (the lock check compares them), check out the
 release commit, and run `make signoff`; then `signoff run
 signoff/prattle_mc.toml --release -j 8 --out build/signoff/release` for the
-release bars. The build is repeatable at the pinned thread count: a stage
-reruns only when the content of its inputs changes, which is how r15 kept
-r12's stages up to detailed routing.
+release bars. A stage reruns only when the content of its inputs changes.
+Two builds of one commit gave the same databases and views on this machine
+at the pinned thread count (r17); the flow runs no step known to depend on
+the order of objects in memory since the mirroring pass was taken out.
 
 Views, where they are built and by which command:
 
