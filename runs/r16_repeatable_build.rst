@@ -199,8 +199,25 @@ them (415) on input port paths. With 31 more in the repair stage, the
 build has 3,082 hold buffers, 11.0% over r15's 2,776, where the aim was to
 stay within 5%. Of the 306 more, 277 come from the global-route stage and
 29 from the repair stage, whose larger margin bought the hold above. The
-only change ahead of the global-route stage is the missing mirroring pass;
-which paths it moved below the stage's 10 ps hold margin was not analysed.
+only change ahead of the global-route stage is the missing mirroring pass.
+A probe ran the global-route stage's steps up to its hold repair on the
+tree databases of r17 and r12 (three threads, so its routes need not equal
+the stage's) and counted the endpoints below the stage's 10 ps hold margin
+at FF by where their worst path starts:
+
+::
+
+    start             r12   r17
+    registers         165   168
+    m_axi_rdata        23   192
+    cmd_ ports        191   352
+    other ports        13    28
+    in all            392   740
+    mean core_clk arrival at FF   240.2 ps   242.7 ps
+
+The input port paths at FF lie close to the margin, so a few picoseconds
+move hundreds of them across it. Why they moved by that much was not
+analysed further.
 
 Sign-off so17 on r17b (commit 33f67ec)
 --------------------------------------

@@ -99,8 +99,11 @@ Open, each with its figure and cause:
   branches against the free ones with delay buffers.
 * Hold buffers: 3,082 in r17, over the aim of 1,500 and 11.0% over r15's
   2,776 where the aim was 5%. Without the mirroring pass the global-route
-  stage added 610 where r12's added 333, 415 of them on input port paths;
-  which paths moved was not analysed.
+  stage added 610 where r12's added 333, 415 of them on input port paths.
+  A probe counted 740 endpoints under that stage's 10 ps hold margin at FF
+  against r12's 392, nearly all the added ones starting at `m_axi_rdata`
+  and `cmd_` ports, whose paths lie close to the margin; why they moved by
+  a few picoseconds was not analysed further.
 * Three mutants survive in so17's draw (23, 28 and 107; 107 is 108 in
   so15's draw), and no test catches them. `make mutant-proofs` proves for
   each, by k-induction on a miter of the unit against its mutated copy,
