@@ -216,8 +216,50 @@ at FF by where their worst path starts:
     mean core_clk arrival at FF   240.2 ps   242.7 ps
 
 The input port paths at FF lie close to the margin, so a few picoseconds
-move hundreds of them across it. Why they moved by that much was not
-analysed further.
+move hundreds of them across it.
+
+Why they moved (probes of run r18, on a replaced machine): the probe above
+is committed as ``runs/probes/global_route_hold.tcl``. It ran again on the
+tree database of r18 (equal byte for byte to r17a's) and on r12p, commit
+311584e rebuilt through the tree stage in a clean clone (its placement
+equals r12's byte for byte; its tree database does not, since that commit
+still runs the mirroring pass). It counted the same endpoints as the
+earlier probe on each, so r12p stands in for r12 here:
+
+::
+
+    start                A     B        (A: r12p, B: r18)
+    registers          165   168
+    m_axi_rdata         23   192
+    cmd_ ports         191   352
+    other ports         13    28
+    in all             392   740
+
+A second probe (``runs/probes/port_hold.tcl``, placement parasitics on
+the two tree databases) took every endpoint reached from the ``cmd_`` and
+``m_axi_rdata`` ports, 746 in both, and compared each with itself. The
+port paths are unchanged; the registers that capture them are clocked
+about 5 ps later at FF in r17's tree, while the reference register of
+the input budgets, chosen nearest the mean arrival, moved 1.5 ps:
+
+::
+
+    start          endpoints  capture reference   path  slack  A <10  B <10
+    cmd_ ports           554     +4.9      +1.5   +0.1   -3.4     11     66
+    m_axi_rdata          192     +5.2      +1.5   +0.0   -3.8      2     12
+
+The shift is even across the capturing registers (+4.7 to +5.2 ps for
+``u_cmd_queue.tail_word``, ``beat_data`` and the ``head_`` registers;
++3.4 to +4.7 ps for the ``u_address`` and ``tile_`` registers), so it
+lies in the tree above their branches, not in any one branch. With an
+input budget of ``-min 0`` against the reference register, each
+picosecond by which a capturing register is clocked after that register
+is a picosecond of hold that buffers must buy; the global-route stage's
+hold buffers on port paths rose from 162 to 415. The same offset helps the setup of the
+``cmd_`` inputs, which are the worst setup paths at SS, so clocking those
+registers earlier trades setup at SS for hold at FF. No change was made
+for release 1.2. ``runs/probes/hold_compare.py`` prints both tables from
+the probes' outputs.
 
 Sign-off so17 on r17b (commit 33f67ec)
 --------------------------------------

@@ -102,8 +102,12 @@ Open, each with its figure and cause:
   stage added 610 where r12's added 333, 415 of them on input port paths.
   A probe counted 740 endpoints under that stage's 10 ps hold margin at FF
   against r12's 392, nearly all the added ones starting at `m_axi_rdata`
-  and `cmd_` ports, whose paths lie close to the margin; why they moved by
-  a few picoseconds was not analysed further.
+  and `cmd_` ports. A second probe (run r18) found the port paths
+  unchanged and the registers that capture them clocked about 5 ps later
+  at FF, against 1.5 ps for the reference register of the input budgets,
+  so those paths lost 3.4 to 3.8 ps of hold each. The later clocking helps
+  the `cmd_` inputs' setup at SS, the worst setup paths, so moving it back
+  trades one against the other (record *r16 and r17: a repeatable build*).
 * Three mutants survive in so17's draw (23, 28 and 107; 107 is 108 in
   so15's draw), and no test catches them. `make mutant-proofs` proves for
   each, by k-induction on a miter of the unit against its mutated copy,
