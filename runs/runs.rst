@@ -210,6 +210,26 @@ stage did not produce the figure.
      - 0 router
      - 7,956.6 (sign-off)
      - `r16 and r17: a repeatable build <r16_repeatable_build.rst>`_
+   * - r18
+     - a974078, a clean clone on a second machine; release run at e618c5d
+     - GDS and hand-off views, every stage equal to r17a's; sign-off runs so19 (PASS, rebuilt among them) and so20 (release); own checks own18; analyses
+     - +13.4 (flow), +12.5 (sign-off)
+     - 0
+     - +9.2 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,956.6 (sign-off)
+     - `r18: release 1.2 built from a clean checkout <r18_clean_checkout.rst>`_, `r18 analyses <r18_analyses.rst>`_
+   * - r12p
+     - 311584e, a clean clone
+     - the tree stage, for the hold probes (placement equal to r12's; the tree database not)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `r16 and r17: a repeatable build <r16_repeatable_build.rst>`_
 
 RTL freeze
 ----------
