@@ -58,6 +58,20 @@ Checks of 1.2
   placed and 55.9% final; SLVT 0.5% of cells; 97.0% of flip-flops behind
   clock gates; idle 14.2% and half load 57.5% of full-load power; mutant
   proofs 14 of 14 as expected.
+* r18, ``make signoff`` from a clean clone of commit a974078 (the stage
+  inputs and views of 33f67ec; documents and records only after e17dd9e),
+  with the locked limits beside it, on a second machine of the same kind:
+  every stage database equal to r17a's and every hand-off view equal to
+  the committed one, byte for byte. Its sign-off run so19 ended in SIGNOFF
+  PASS with 30 checks passed, rebuilt among them, and its 22 recorded
+  figures equal so17's; its own checks own18 passed with own17's figures.
+  The release run so20 on the same build (commit e618c5d) ended in
+  SIGNOFF PASS with 31 checks passed, record among them. The record *r18:
+  release 1.2 built from a clean checkout* gives the comparison.
+* ``make analyses`` on r18 (record *r18 analyses: power, gating, IR drop
+  and timing*): 33.7 mW at TT full load with the banks' estimate of 17.9
+  mW; gating saves 53.9% of the cells' power at full load and isolation
+  1.6%; OpenROAD's static drop 0.72% and 0.76%.
 
 Open in 1.2
 -----------
@@ -66,13 +80,17 @@ Open in 1.2
   against 60 ps at SS).
 * Hold buffers: 3,082, against the aim of 1,500 and 11.0% over release
   1.1's 2,776 where the aim was 5%. Most of the rise (277) is in the
-  global-route stage, after the mirroring pass was taken out.
-* Three surviving mutants (23, 28 and 107 in so17's draw), each proved to
+  global-route stage, after the mirroring pass was taken out: the tree
+  without it clocks the registers that capture the ``cmd_`` and
+  ``m_axi_rdata`` inputs about 5 ps later at FF, against 1.5 ps for the
+  input budgets' reference register (probes of r18).
+* Three surviving mutants (23, 28 and 107 in so17's draw, 108 in so19's), each proved to
   change no port of its unit under two stated assumptions (``scan_en`` at
   0, and the APB request changing at most once in ten ``core_clk``
   cycles). The README gives them.
 * 8 of the rtl check's 28,129 compare points rest on random simulation.
-* Repeatability was shown on this machine at the pinned thread count only.
+* Repeatability was shown on two machines of one kind, at the pinned
+  thread count only (r17 on the first, r18 on the second).
 
 Release 1.1
 -----------

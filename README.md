@@ -38,6 +38,26 @@ after it add only its records and documents.
 * own17, `make own-checks`: every own check passes, the mutant proofs
   among them (14 of 14 as expected).
 
+Release 1.2 was then built as a new user would build it (run r18):
+`make signoff` in a clean clone of commit a974078, which differs from
+e17dd9e only in documents, records and pictures, with the specification's
+locked limits beside it and no earlier build folder, on a machine of the
+same kind set up anew after the first was replaced. Every stage database
+came out equal to r17a's and every hand-off view equal to the committed
+one, byte for byte.
+
+* so19, the whole run of that `make signoff`: SIGNOFF PASS, 30 checks
+  passed, rebuilt among them (5 of 5 views equal); its 22 recorded figures
+  equal so17's.
+* own18, the own checks of that `make signoff`: every own check passes,
+  with own17's figures.
+* so20, `signoff run --release` on r18 at commit e618c5d (records only
+  after a974078): SIGNOFF PASS, 31 checks passed, record among them (24
+  of 24 figures within 2% of the recorded ones).
+
+Record *r18: release 1.2 built from a clean checkout* gives the
+comparison stage by stage.
+
 What was shown about repeatability. Release 1.1's views did not repeat: a
 build of its commit from a clean checkout wrote other Liberty models and
 another integration SDC, and failed the rebuilt check. Two clean builds of
@@ -48,10 +68,13 @@ OpenROAD's `optimize_mirroring` mirrored 15,444 cells in one build and
 equal length in the order of their addresses in memory. The flow no longer
 runs it. Detailed routing, global routing, and extraction with the repair
 stage each gave the same database twice from one input, and r17 then
-repeated from placement to the hand-off views. Builds were compared on
-this machine only, at the pinned thread count; whether another machine
-gives the same databases was not tried. Record *r16 and r17: a repeatable
-build* gives the comparisons and the lines that differed.
+repeated from placement to the hand-off views. r18, a clean build on a
+second machine of the same kind, gave the same databases and views again.
+Both ran the pinned thread count; other thread counts and machines of
+another kind were not tried, and the first machine's tool versions were
+not recorded.
+Records *r16 and r17: a repeatable build* and *r18: release 1.2 built
+from a clean checkout* give the comparisons and the lines that differed.
 
 The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 151.20 um (34,292.16 um2), which the specification's limits hold as a goal.
@@ -84,13 +107,13 @@ The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 | half-load power over full load | at most 60% | 57.5% | own17 |
 | scan shift, reset X | every chain, no unknown control output | 16 of 16 chains (8,430 scan flops, longest 557); 0 of 16,212 samples unknown | own17 |
 
-The analyses of `make analyses` were not run on r17. The record *r15
-analyses: power, gating, IR drop and timing* gives them for r15's
-database: power by unit and class at TT (33.6 mW at full load with the
-banks' typical-only 17.9 mW), what clock gating (54.0% of the cells' power
-at full load) and isolation (1.6%) save, static IR drop per rail (0.75%
-and 0.79% in OpenROAD's solver), and timing per mode and corner with each
-port group against its budget.
+`make analyses` ran on r18, whose final database is r17's (record *r18
+analyses: power, gating, IR drop and timing*): power by unit and class at
+TT (33.7 mW at full load with the banks' typical-only 17.9 mW), what
+clock gating (53.9% of the cells' power at full load) and isolation
+(1.6%) save, static IR drop per rail (0.72% and 0.76% in OpenROAD's
+solver), and timing per mode and corner with each port group against its
+budget.
 
 Open, each with its figure and cause:
 
@@ -109,7 +132,7 @@ Open, each with its figure and cause:
   the `cmd_` inputs' setup at SS, the worst setup paths, so moving it back
   trades one against the other (record *r16 and r17: a repeatable build*).
 * Three mutants survive in so17's draw (23, 28 and 107; 107 is 108 in
-  so15's draw), and no test catches them. `make mutant-proofs` proves for
+  so15's and so19's draws), and no test catches them. `make mutant-proofs` proves for
   each, by k-induction on a miter of the unit against its mutated copy,
   that no port of the unit changes in any state reachable from reset, and
   proves the rules that each proof takes from the neighbouring units. Two
@@ -149,23 +172,29 @@ Open, each with its figure and cause:
 The test command is `make ci`; `.ci/run` installs pytest and calls it. On a
 clean clone with an empty home folder it passed in about 24 minutes on 15
 cores beside two layout runs (ci13, commit 0e660c2), with the function
-checks running beside the flow and a sign-off run beside both.
+checks running beside the flow and a sign-off run beside both, and in
+about 10 minutes beside one layout run (ci14, commit a974078).
 `make signoff` runs outside CI. With two builds side by side at eight
 threads each, the flow took about 45 minutes from a clean clone through
 global routing (r16), then 53 minutes for detailed routing, 31 for the
 repair stage, 5 for the final stage and about 13 for the hand-off views
 (r17); the sign-off run so17 took 35 minutes more, and the own checks
-with the mutant proofs about 20. The flow's thread count is pinned at eight in the Makefile, since
-the stage stamps carry it.
+with the mutant proofs about 20. Beside CI, a rebuild of an older
+commit through the tree stage and small probes, `make signoff` took 2 h
+5 min from a clean clone (r18): 1 h 30 min to the
+hand-off views, 25 min of sign-off and 10 of own checks. The flow's
+thread count is pinned at eight in the Makefile, since the stage stamps
+carry it.
 
 To rebuild release 1.2: clone the repository with the specification's
 locked limits in place (the lock check compares them), check out the
 release commit, and run `make signoff`; then `signoff run
 signoff/prattle_mc.toml --release -j 8 --out build/signoff/release` for the
 release bars. A stage reruns only when the content of its inputs changes.
-Two builds of one commit gave the same databases and views on this machine
-at the pinned thread count (r17); the flow runs no step known to depend on
-the order of objects in memory since the mirroring pass was taken out.
+Two builds of one commit gave the same databases and views on one machine
+at the pinned thread count (r17), and a clean build on a second machine of
+the same kind gave them again (r18); the flow runs no step known to depend
+on the order of objects in memory since the mirroring pass was taken out.
 
 Views, where they are built and by which command:
 
