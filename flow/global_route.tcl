@@ -34,8 +34,14 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 # longest nets (run r05), so setup is repaired with that margin here.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 30
+# Hold is bought here with 5 ps of margin. The routed wires move hold by
+# more than that either way, and the repair stage buys the rest on the
+# extracted wires with its own 10 ps margin. At 10 ps this stage added 610
+# buffers (r17) and the routed database still read -17.9 ps of hold at FF;
+# at 5 ps it added 246, the routed database read -17.6 ps, and the repair
+# stage added 74 where it had added 31 (r19).
 set before_hold [instance_names]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 set hold_classes [hold_buffer_classes $before_hold]
 set hold_buffers [tcl::mathop::+ {*}[dict values $hold_classes]]
 global_route -start_incremental
