@@ -7,17 +7,17 @@ prattle_mc,bench_steady_end_ns,8166
 prattle_mc,bench_steady_start_ns,3276
 prattle_mc,bench_uni_block_cycles,74
 prattle_mc,bi_block_cycles_at_8_columns,74
-prattle_mc,cell_area_um2,7956.63
+prattle_mc,cell_area_um2,7932.19
 prattle_mc,core_area_um2,32677.9
 prattle_mc,die_area_um2,34292.2
 prattle_mc,excepted_endpoints,2432
 prattle_mc,exceptions,14
-prattle_mc,hold_slack_ns,0.009159
+prattle_mc,hold_slack_ns,0.006132
 prattle_mc,max_delays_ns,10.943
 prattle_mc,period_ns,0.943
-prattle_mc,power_mw,49.7526
-prattle_mc,setup_slack_ns,0.01249
+prattle_mc,power_mw,49.7492
+prattle_mc,setup_slack_ns,0.01424
 prattle_mc,synth_cells,47795
 prattle_mc,timed_endpoints,36938
 prattle_mc,uni_block_cycles_at_8_columns,37
-prattle_mc,wire_length_um,415440
+prattle_mc,wire_length_um,414131
