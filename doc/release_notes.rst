@@ -1,6 +1,19 @@
 Prattle-MC release notes
 ========================
 
+After release 1.2
+-----------------
+
+Main holds one flow change after release 1.2, not yet a release: the
+global-route stage buys hold with a 5 ps margin in place of 10 ps. In
+run r19 that brought the hold buffers from 3,082 to 2,761, inside 5% of
+release 1.1's 2,776, and sign-off so21 passed with setup +14.2 ps at SS
+and hold +6.1 ps at FF. ``views/`` and ``runs/signoff.csv`` hold r19's
+views and figures. r19 took its stages up to the tree from r18, and no
+clean checkout of main has been built, so the rebuild that makes it a
+release has not been run. The record *r19: the global-route stage's hold
+margin at 5 ps* gives the figures.
+
 Release 1.2
 -----------
 

@@ -220,6 +220,16 @@ stage did not produce the figure.
      - 0 router
      - 7,956.6 (sign-off)
      - `r18: release 1.2 built from a clean checkout <r18_clean_checkout.rst>`_, `r18 analyses <r18_analyses.rst>`_
+   * - r19
+     - e618c5d with the global-route hold margin at 5 ps (committed as 1db932c), from r18's tree database
+     - GDS and hand-off views; sign-off so21 (PASS, against its own views); own checks own19
+     - +14.2 (flow), +14.2 (sign-off)
+     - 0
+     - +6.1 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,932.2 (sign-off)
+     - `r19: the global-route stage's hold margin at 5 ps <r19_global_route_hold_margin.rst>`_
    * - r12p
      - 311584e, a clean clone
      - the tree stage, for the hold probes (placement equal to r12's; the tree database not)

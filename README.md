@@ -29,7 +29,8 @@ committed (commit 33f67ec), and `make signoff` then ran on r17b at that
 commit: the whole sign-off run so17, whose rebuilt check compares r17a's
 committed views with r17b's build, and the own checks own17. The release
 run so18 followed at commit e17dd9e, which is release 1.2; the commits
-after it add only its records and documents.
+after it up to 1e730bd add only its records and documents, and the flow
+change after those is described under *Main after release 1.2* below.
 
 * so17, `signoff run --record`: SIGNOFF PASS, 30 checks passed, rebuilt
   among them (5 of 5 views equal).
@@ -76,6 +77,21 @@ not recorded.
 Records *r16 and r17: a repeatable build* and *r18: release 1.2 built
 from a clean checkout* give the comparisons and the lines that differed.
 
+Main after release 1.2. The global-route stage now buys hold with a 5 ps
+margin in place of 10 ps (run r19), since the larger margin's buffers
+bought no hold that lasted to the routed database. The hold buffers fall
+from 3,082 to 2,761 (2,441 after the tree, 246 at global routing, 74 in
+the repair stage), 0.5% under release 1.1's 2,776. `views/` and
+`runs/signoff.csv` now hold r19's views and figures. Sign-off so21 on r19
+ended in SIGNOFF PASS with 30 checks passed and both goals met: setup
++14.2 ps at SS, hold +6.1 ps at FF (`scan_in[4]` to a scan input), cell
+area 7,932.2 um2, 52,733 cells. r19 was built from r18's stages up to the
+tree, and its rebuilt check compares it with its own views, so no clean
+checkout of main has been built yet; until one passes sign-off, main is
+not a release and the figures in the table below stay release 1.2's.
+Record *r19: the global-route stage's hold margin at 5 ps* gives the
+comparison with r17.
+
 The RTL is frozen at commit 9c39a49, and the outline is fixed at 226.80 x
 151.20 um (34,292.16 um2), which the specification's limits hold as a goal.
 
@@ -120,8 +136,10 @@ Open, each with its figure and cause:
 * The tree misses its aims of 320 ps of insertion and 60 ps of skew at SS
   (363.5 ps and 101.8 ps in r17). The tree builder balances the 280 gated
   branches against the free ones with delay buffers.
-* Hold buffers: 3,082 in r17, over the aim of 1,500 and 11.0% over r15's
-  2,776 where the aim was 5%. Without the mirroring pass the global-route
+* Hold buffers: 3,082 in r17 (release 1.2), over the aim of 1,500 and
+  11.0% over r15's 2,776 where the aim was 5%; 2,761 in r19 on main,
+  inside the 5% but not yet rebuilt from a clean checkout, and still over
+  the aim of 1,500. Without the mirroring pass the global-route
   stage added 610 where r12's added 333, 415 of them on input port paths.
   A probe counted 740 endpoints under that stage's 10 ps hold margin at FF
   against r12's 392, nearly all the added ones starting at `m_axi_rdata`
@@ -188,7 +206,8 @@ carry it.
 
 To rebuild release 1.2: clone the repository with the specification's
 locked limits in place (the lock check compares them), check out the
-release commit, and run `make signoff`; then `signoff run
+release commit e17dd9e (or 1e730bd, the same but for documents), and run
+`make signoff`; main itself builds the same way, with r19's views; then `signoff run
 signoff/prattle_mc.toml --release -j 8 --out build/signoff/release` for the
 release bars. A stage reruns only when the content of its inputs changes.
 Two builds of one commit gave the same databases and views on one machine
