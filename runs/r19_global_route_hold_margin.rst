@@ -158,4 +158,12 @@ stages up to the tree came from r18, and its views were committed from
 it. That the committed flow rebuilds these views from a clean checkout has
 not been run; until it has, release 1.2 stays the commit that r18 rebuilt.
 
+A clean clone of commit 166d0d6 started ``make handoff`` at eight threads
+beside the CI run ci16 and was stopped with the session after detailed
+routing. Every stage database it wrote equals r19's by sha256: the stages
+up to the tree as in r18, then ``global_route.odb`` (14495f5c4b14, 246
+hold buffers) and ``route.odb`` (9d150d001489). The repair stage, the
+final stage and the views were not reached, so the comparison of the
+views, which is what the rebuilt check judges, is still to run.
+
 .. image:: images/r19_final_small.png

@@ -87,8 +87,9 @@ ended in SIGNOFF PASS with 30 checks passed and both goals met: setup
 +14.2 ps at SS, hold +6.1 ps at FF (`scan_in[4]` to a scan input), cell
 area 7,932.2 um2, 52,733 cells. r19 was built from r18's stages up to the
 tree, and its rebuilt check compares it with its own views, so no clean
-checkout of main has been built yet; until one passes sign-off, main is
-not a release and the figures in the table below stay release 1.2's.
+checkout of main has been built through to its views yet (one, stopped
+after detailed routing, matched r19's databases at every stage it
+reached); until one passes sign-off, main is not a release and the figures in the table below stay release 1.2's.
 Record *r19: the global-route stage's hold margin at 5 ps* gives the
 comparison with r17.
 
