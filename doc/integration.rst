@@ -50,8 +50,8 @@ Command source
 --------------
 
 The vector derivation block drives the command port on ``core_clk``. Its
-outputs arrive at the slice within 40% of the period (377 ps) and it
-samples ``cmd_ready`` with 60% of the period left. It keeps a command
+outputs arrive at the slice within 40% of the period (377 ps), and it
+samples ``cmd_ready`` with 40% of the period left. It keeps a command
 offered and stable until accepted, and it resets its slice-facing port with
 ``core_rst_n``, so that a core reset drops the commands queued on both
 sides.
@@ -133,8 +133,10 @@ slice, from the SoC's balanced tree.
 ``core_rst_n``, ``presetn`` and ``m_axi_aresetn`` are active low and may
 change at any time. The slice synchronizes both their assertion and their
 release through two flip-flops in each clock domain that uses them, so both
-clocks must run while any of them is low. The SoC holds them low for at
-least these times:
+clocks must run while any of them is low. At other times ``pclk`` may stop.
+The slice holds the APB request and its answer as levels, so a stopped
+``pclk`` only delays the access in flight. The SoC holds the resets low for
+at least these times:
 
 * ``core_rst_n`` alone, 4 ``core_clk`` cycles,
 * ``presetn`` alone, 2 ``pclk`` cycles,

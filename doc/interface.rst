@@ -473,10 +473,20 @@ writes. Every reset value below is that after a core reset.
      - ``ENABLE`` is 0 and ``IDLE`` is 0
 
 A command is finished when its last row has been taken at the ``pred_``
-port. ``IDLE`` counts the bursts left from before a core reset, so it reads
-1 after a reset only once they have returned. At power-on it reads 1. A new
-fill error wins over a clear of ``FILL_ERROR`` at the same edge, and the bit
-stays set.
+port. ``IDLE`` may lag the state that the table gives by up to 4
+``core_clk`` edges, counted at the edge that performs the access, and the
+slice counts as busy at every edge at which a core reset acts. ``DRAINING``
+and the rule for RW* writes use ``IDLE`` as it reads.
+
+``IDLE`` counts the bursts left from before a core reset, so it reads 1
+after a reset only once they have returned. With no burst owed, an access
+that the core performs at the first or second ``core_clk`` edge after the
+last edge at which the reset acts reads ``IDLE`` 0, and one performed from
+the third edge on reads 1. An RW* write performed at those two edges
+therefore ends with ``apb_pslverr`` and has no effect, even after a
+``core_rst_n`` pulse too short for the APB side to see. At power-on
+``IDLE`` reads 1. A new fill error wins over a clear of ``FILL_ERROR`` at
+the same edge, and the bit stays set.
 
 .. list-table:: PICTURE_SIZE, 0x008
    :header-rows: 1
@@ -676,11 +686,16 @@ gives.
        that would read that bank at edge e + 2 reads it one edge later.
        Both complete, and only the timing of the output rows changes.
    * - flush request and accepted commands
-     - ``cmd_ready`` is low by the time the write ends. Every command
-       accepted before that is predicted from the cache as it was. The
-       flush is applied once those commands have finished and no burst is
-       outstanding, then ``FLUSH_PENDING`` clears and ``cmd_ready`` rises
-       again if ``ENABLE`` is 1. The next command fetches every line anew.
+     - ``cmd_ready`` falls at the ``core_clk`` edge after the one that
+       performs the write, which is the third after the ``pclk`` edge that
+       takes the access. Only the commands accepted no later than that edge
+       are predicted from the cache as it was. The flush is applied at the
+       first edge after it at which no accepted command is unfinished and
+       no burst is outstanding. ``FLUSH_PENDING`` then clears, and
+       ``cmd_ready`` rises two edges after the flush if ``ENABLE`` is 1.
+       The next command fetches every line anew. On an idle slice
+       ``cmd_ready`` rises again long before the write ends, so such a
+       command can be accepted while the write is still in flight.
    * - flush request and outstanding fills
      - The flush waits for every outstanding burst to return, and the
        returning beats are written before the lines are invalidated.
@@ -764,14 +779,15 @@ gives.
 APB access around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The APB slave takes an access at the ``pclk`` edge that begins its setup
+The APB slave takes an access at the first ``pclk`` edge at which it samples
+``apb_psel`` high and ``apb_penable`` low, the edge that ends the setup
 phase. When the access directly follows one that the core answered, the
 handshake of that one may still be coming to rest, and the access is then
 taken at the first edge at which it has, at most two edges later. The slave
 ends the access itself, at once, when ``core_rst_n`` was low at the ``pclk``
 edge two edges before the taking edge. Otherwise it passes the access to the
-core, which answers at the third ``core_clk`` edge after the taking edge. The
-core performs the access when ``core_rst_n`` was high at the first
+core, which answers at the third ``core_clk`` edge after the taking edge.
+The core performs the access when ``core_rst_n`` was high at the first
 ``core_clk`` edge after the taking edge, and otherwise ends it with
 ``apb_pslverr``.
 
@@ -797,9 +813,10 @@ edge, which a testbench must then know.
    * - edge 1 or 2 after the fall
      - The core answers. The access ends with ``apb_pslverr`` after at
        least one wait state, reads 0 and has no effect, when ``core_rst_n``
-       is still low at the first ``core_clk`` edge after the taking edge. A
-       reset that has ended by then has no part in the access, which is
-       performed, and a written value stays.
+       is still low at the first ``core_clk`` edge after the taking edge.
+       When the reset has ended by then, the access is performed and a
+       written value stays. An RW* write there follows the rule for
+       ``IDLE`` after a reset, given under the ``STATUS`` table.
    * - from edge 3 after the fall to edge 2 after the rise
      - The access ends with ``apb_pslverr`` with no wait state, reads 0 and
        has no effect. When ``core_rst_n`` is low at no ``pclk`` edge, this

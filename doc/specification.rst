@@ -725,12 +725,12 @@ Floorplan
 ---------
 
 The outline is set at RTL freeze from the placed cell and macro area at 54%
-of the core area outside the keep-out, and fixed from then on. Until then it
-is derived in ``flow/floorplan.tcl`` from the placed cell area of the last
-placement run (run r02, 7,460 um2 with scan, taps and hold buffers). The
-script grows a 3:2 die in steps of 2.16 um of height, which keeps the banks'
-pins on M4 tracks, and takes the smallest outline whose utilization outside
-the keep-out is at most 54%. The core is one step (2.16 um) inside the die.
+of the core area outside the keep-out, and fixed from then on.
+``flow/floorplan.tcl`` derives it from the placed cell area of run r07, the
+frozen RTL (7,461 um2 with scan, taps and repair buffers). The script grows
+a 3:2 die in steps of 2.16 um of height, which keeps the banks' pins on M4
+tracks, and takes the smallest outline whose utilization outside the
+keep-out is at most 54%. The core is one step (2.16 um) inside the die.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -738,22 +738,23 @@ the keep-out is at most 54%. The core is one step (2.16 um) inside the die.
 
    * - item
      - figure
-   * - standard cells, with scan, taps and buffers (run r02)
-     - 7,460 um2
+   * - standard cells, with scan, taps and buffers (run r07)
+     - 7,461 um2
    * - six banks of 33.25 x 46.8 um
      - 9,337 um2
    * - die, 3:2
-     - 230.04 x 153.36 um
+     - 226.80 x 151.20 um
    * - core outside the keep-out
-     - 32,055 um2
+     - 31,138 um2
    * - keep-out, north-east corner, 20% x 25% of the die
-     - 46.0 x 38.3 um
-   * - utilization outside the keep-out (run r03)
-     - 52.4%
+     - 45.36 x 37.80 um
+   * - utilization outside the keep-out (run r09)
+     - 53.9%
 
-The next smaller step would put utilization above 54%, so 52.4% is the
-nearest that the step allows. The sign-off command counts the keep-out as
-core and reads a lower utilization.
+The build of run r19 reads 54.1% after placement and 55.8% at the final
+database, which also holds the clock tree and the hold buffers. The
+sign-off command counts the keep-out as core and reads a lower
+utilization.
 
 The project's own script measures utilization outside the keep-out. The
 keep-out is reserved for the SoC's process and thermal monitor, and carries
@@ -762,8 +763,9 @@ M8 and M9 included.
 
 The six banks form a block in the north-west corner, flush with the north
 edge, in two rows of three. Each column holds one component, with its even
-bank in the north row and its odd bank in the south row. The block is 93.6
-um tall and reaches down to about y = 61 um. A bank's pins all lie on one
+bank in the north row and its odd bank in the south row. The two rows stand
+one 2.16 um step apart, so the block reaches from the north edge of the core
+(y = 149.04 um) down to about y = 53.3 um. A bank's pins all lie on one
 46.8 um edge, on M4. The banks of component 0 are mirrored to face east and
 those of component 1 face west, so the two columns face each other across a
 shared channel, 14 um wide in the floorplan script. The banks of component 2
@@ -834,10 +836,11 @@ will be in the SoC:
 * at least one bump of each rail lies over the bank block,
 * the bumps that fall on the keep-out are the SoC's and are not used.
 
-On the planned outline this gives 14 VDD and 11 VSS bumps, of which 6 VDD
-and 4 VSS lie over the bank block. The M9 straps are pitched so that at
-least two straps of each
-rail cross every footprint. The drop is a planned figure until the static
+On the frozen outline this gives 14 VDD and 11 VSS bumps, as in the static
+analysis of run r18. Six VDD and two VSS bumps are centred over the bank
+block, and the pads of four more VSS bumps overlap its north and south
+edges. The M9 straps are pitched so that at least two straps of each rail
+cross every footprint. The drop is a planned figure until the static
 analysis of the routed design.
 
 Power plan
