@@ -133,12 +133,14 @@ VIEWS := prattle_mc.lef $(foreach corner,$(HANDOFF_CORNERS),prattle_mc_$(corner)
 handoff: $(foreach suffix,gds v def spef,$(HANDOFF_DIR)/prattle_mc.$(suffix)) \
   $(addprefix $(HANDOFF_DIR)/,$(VIEWS)) $(HANDOFF_DIR)/model_check.rpt
 
-views: $(addprefix views/,$(VIEWS)) doc/pin_table.rst
+views: $(addprefix views/,$(VIEWS)) $(addprefix views/frozen/,$(VIEWS)) doc/pin_table.rst
 
 doc/pin_table.rst: views/prattle_mc.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< > $@.new && mv $@.new $@
 
-views/%: $(HANDOFF_DIR)/%
+# views/ holds the views of the design as changed by the ECO (eco/eco.mk),
+# views/frozen/ those of the frozen layout
+views/frozen/%: $(HANDOFF_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -181,10 +183,12 @@ $(HANDOFF_DIR)/model_check.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DI
 bumps: $(FLOW_DIR)/pdn.odb
 	DATABASE=$< OUTPUT=signoff/bumps.toml openroad -python -exit scripts/bump_sources.py > $(FLOW_DIR)/logs/bumps.log 2>&1
 
-signoff: $(RESULTS_DIR)/6_final.gds bumps handoff
+signoff: $(RESULTS_DIR)/6_final.gds bumps handoff eco-source eco-synth eco-layout eco-handoff
 	status=0; \
 	signoff run signoff/prattle_mc.toml -j $(THREADS) --record --out build/signoff/prattle_mc || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/prattle_mc_eco.toml -j $(THREADS) --record --out build/signoff/prattle_mc_eco || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 check-floorplan: $(FLOW_DIR)/chains.odb
@@ -207,5 +211,12 @@ ci-function:
 
 ci-layout: check-floorplan early
 
+# The ECO's function checks run on its patched copy of the RTL and bench.
+.PHONY: ci-function-eco
+ci-function-eco: eco-source
+	signoff run signoff/prattle_mc_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco
+
 ci: model-test
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-function-eco ci-layout
+
+-include eco/eco.mk

@@ -31,7 +31,7 @@ set_load 10 [all_outputs]
 # The tree is built. Port budgets count from the register clocked nearest
 # the mean arrival of its clock in the final layout.
 set_propagated_clock [all_clocks]
-set core_outside [list -clock core_clk -reference_pin [get_pins {u_output.pred_data[29]_reg/CLK}]]
+set core_outside [list -clock core_clk -reference_pin [get_pins {u_output.pred_data[38]_reg/CLK}]]
 set apb_outside [list -clock pclk -reference_pin [get_pins {apb_prdata[8]_reg/CLK}]]
 
 # axi read, from the memory fabric

@@ -244,12 +244,12 @@ def target_cell(dump, connection):
     return next(iter(cells))
 
 
-def build(case, folder, files):
+def build(case, folder, source, files):
     rtl = folder / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
-    shutil.copytree(ROOT / "rtl", rtl)
-    sources = " ".join(str(folder / path) for path in files)
+    shutil.copytree(source, rtl)
+    sources = " ".join(str(rtl / path) for path in files)
     read_slang = READ_SLANG.format(top=case["unit"], rtl=rtl, files=sources)
     if case.get("cut"):
         read_slang = read_slang.replace("read_slang ", "read_slang --best-effort-hierarchy ", 1)
@@ -346,12 +346,17 @@ def counterexample(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=str(ROOT / "tests/cases/mutant_proofs.json"))
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"))
+    parser.add_argument("--design", default=str(ROOT / "design.json"))
     parser.add_argument("--build", default=str(ROOT / "build/proofs"))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
 
-    files = json.loads((ROOT / "design.json").read_text())["files"]
+    # design files are named from the root, and read here inside the RTL folder
+    source = Path(arguments.rtl).resolve()
+    design = json.loads(Path(arguments.design).read_text())
+    files = [(ROOT / name).resolve().relative_to(source) for name in design["files"]]
     cases = json.loads(Path(arguments.cases).read_text())
     missed = 0
     ran = 0
@@ -364,7 +369,7 @@ def main():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
         try:
-            build(case, folder, files)
+            build(case, folder, source, files)
             status, seconds = prove(case, folder, arguments.timeout)
         except RuntimeError as error:
             status, seconds = "ERROR", 0.0

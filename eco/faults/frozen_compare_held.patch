@@ -1,0 +1,35 @@
+deliberate test bug: the tag compare of the frozen design, with the first
+directed case of axi_faults left out, so that the second, an error line
+looked up while another tile holds it, must catch it alone.
+
+--- a/build/eco/source/rtl/pmc_ref_cache.sv
++++ b/build/eco/source/rtl/pmc_ref_cache.sv
+@@ -186,14 +186,11 @@
+     end
+   end
+ 
+-  // tag compare
+-  // A line whose fill failed still hits while it is being filled or held, so
+-  // that no tag is allocated twice. Once evictable it misses, and it is
+-  // dropped at the next edge.
++  // tag compare, a line that failed its fill is never hit again
+   always_comb begin
+     for (int index = 0; index < LINES; index++) begin
+-      hit_left_vector[index] = tag_valid[index] && !(fill_failed[index] && evictable[index]) && (tag[index] == key_left);
+-      hit_right_vector[index] = tag_valid[index] && !(fill_failed[index] && evictable[index]) && (tag[index] == key_right);
++      hit_left_vector[index] = tag_valid[index] && !fill_failed[index] && (tag[index] == key_left);
++      hit_right_vector[index] = tag_valid[index] && !fill_failed[index] && (tag[index] == key_right);
+     end
+   end
+ 
+--- a/build/eco/source/tb/prattle_mc_tb.sv
++++ b/build/eco/source/tb/prattle_mc_tb.sv
+@@ -1682,7 +1682,7 @@
+     logic [31:0] data;
+     int errors;
+     power_on();
+-    error_line_in_fill();
++    // error_line_in_fill();
+     error_line_held();
+ 
+     // the rest of the run starts from a power-on state
