@@ -230,6 +230,16 @@ stage did not produce the figure.
      - 0 router
      - 7,932.2 (sign-off)
      - `r19: the global-route stage's hold margin at 5 ps <r19_global_route_hold_margin.rst>`_
+   * - r20
+     - 33fe365, a clean clone on a newly set-up machine; release run at the same commit
+     - GDS and hand-off views, every view equal to the committed one; sign-off runs so22 (PASS, rebuilt among them) and so23 (release); own checks own20
+     - +14.2 (flow), +14.2 (sign-off)
+     - 0
+     - +6.1 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,932.2 (sign-off)
+     - `r20: main with the 5 ps global-route hold margin built from a clean checkout <r20_clean_checkout_main.rst>`_
    * - r12p
      - 311584e, a clean clone
      - the tree stage, for the hold probes (placement equal to r12's; the tree database not)
