@@ -240,6 +240,16 @@ stage did not produce the figure.
      - 0 router
      - 7,932.2 (sign-off)
      - `r20: main with the 5 ps global-route hold margin built from a clean checkout <r20_clean_checkout_main.rst>`_
+   * - r21
+     - 51f331c, the ECO on r20's final database, in a clone that took r20's build
+     - ECO layout, GDS and hand-off views; sign-off so24 (failed in frozen only, an except entry that matched nothing) and so25 (PASS); own checks own21
+     - +14.2 (flow), +14.2 (sign-off)
+     - 0
+     - +7.6 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,936.2 (sign-off)
+     - `r21: ECO for failed lines that are being filled or held <r21_held_lines_eco.rst>`_
    * - r12p
      - 311584e, a clean clone
      - the tree stage, for the hold probes (placement equal to r12's; the tree database not)
