@@ -32,6 +32,10 @@ $(ECO_DIR)/%.stamp: FORCE
 	@{ sha256sum $(eco_$*_inputs); echo "sdc $(SDC) threads $(THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A stamp is taken only once the database that it hashes exists.
+$(ECO_DIR)/change.stamp: $(RESULTS_DIR)/6_final.odb
+$(ECO_DIR)/final.stamp: $(ECO_FLOW)/eco.odb
+
 # patched copy
 $(ECO_SOURCE)/patched: $(ECO_DIR)/source.stamp
 	rm -rf $(ECO_SOURCE)
