@@ -1,5 +1,5 @@
 r20: main with the 5 ps global-route hold margin built from a clean checkout
-===========================================================================
+============================================================================
 
 r19 committed the global-route stage's 5 ps hold margin and its views, but
 took its stages up to the tree from r18 and compared its views with

@@ -250,6 +250,16 @@ stage did not produce the figure.
      - 0 router
      - 7,936.2 (sign-off)
      - `r21: ECO for failed lines that are being filled or held <r21_held_lines_eco.rst>`_
+   * - r22
+     - d99e264, a clean clone (the ECO included); release run at the same commit
+     - GDS and hand-off views of the frozen layout and of the ECO, every database and view equal to r20's and r21's; sign-off runs so26 and so27 (PASS, rebuilt among them) and so28 (the ECO's release); own checks own22 and own23
+     - +14.2 (flow), +14.2 (sign-off)
+     - 0
+     - +7.6 (fast, sign-off)
+     - 0
+     - 0 router
+     - 7,936.2 (sign-off)
+     - `r22: release 1.4 built from a clean checkout <r22_release_build.rst>`_
    * - r12p
      - 311584e, a clean clone
      - the tree stage, for the hold probes (placement equal to r12's; the tree database not)
