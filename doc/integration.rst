@@ -167,9 +167,9 @@ the SoC:
 
 A different bump grid needs a new static analysis of the slice.
 
-Power figures of release 1.2, at TT on the testbench's workload: the
-sign-off power check reads 49.8 mW, and the static drop with this bump plan
-is 0.92% on VDD and 1.00% on VSS (sign-off run so17 on run r17). The
+Power figures of release 1.4, at TT on the testbench's workload: the
+sign-off power check reads 49.7 mW, and the static drop with this bump plan
+is 1.00% at worst (sign-off run so27 on run r22). The
 project's own analysis of r15, the build of release 1.1, reads 33.6 mW at full load, 26.9 mW at half
 load and 20.1 mW idle, of which the six banks draw 17.9 mW from their
 typical-only Liberty view, so the bank figures are estimates; the record
@@ -219,10 +219,10 @@ analysis; the flow itself times ``scan_en`` with 40% of each clock's period,
 so that hold repair also sees the shift paths at the functional clock.
 
 The project's own shift simulation loads and unloads a pattern through all
-16 chains of the final netlist (``make own-scan-shift``). On release 1.2's
-netlist (run own17 on r17) all 16 chains returned their pattern, 8,430 scan
+16 chains of the final netlist (``make own-scan-shift``). On release 1.4's
+netlist (run own23 on r22) all 16 chains returned their pattern, 8,430 scan
 flip-flops in all, the longest chain 557. *Prattle-MC release notes*,
-section *Checks of 1.2*, lists it with the other checks.
+section *Checks of 1.4*, lists it with the other checks.
 
 Hand-off
 --------

@@ -1,18 +1,106 @@
 Prattle-MC release notes
 ========================
 
-After release 1.2
------------------
+Release 1.4
+-----------
 
-Main holds one flow change after release 1.2, not yet a release: the
-global-route stage buys hold with a 5 ps margin in place of 10 ps. In
-run r19 that brought the hold buffers from 3,082 to 2,761, inside 5% of
-release 1.1's 2,776, and sign-off so21 passed with setup +14.2 ps at SS
-and hold +6.1 ps at FF. ``views/`` and ``runs/signoff.csv`` hold r19's
-views and figures. r19 took its stages up to the tree from r18, and no
-clean checkout of main has been built, so the rebuild that makes it a
-release has not been run. The record *r19: the global-route stage's hold
-margin at 5 ps* gives the figures.
+Release 1.4 is commit f9cfc60: release 1.3's layout with one ECO, made on
+its final database as the RTL is frozen. The reference cache's tag compare dropped
+a line at the first error beat of its fill, so a later lookup missed the
+line while it was still being filled or held by another tile, and its
+bursts were offered again, against *Prattle-MC interface*, section *AXI
+read master*. A failed line now matches until it is evictable, and is
+dropped as before once no pass holds it. What changed:
+
+* ``eco/held_lines.patch`` changes the compare in a copy of the RTL and
+  adds two directed cases to the ``axi_faults`` run, an error line looked
+  up during its fill and one looked up while another tile holds it, with a
+  check in every run that no line is requested while a fill of it is
+  outstanding. Each case fails on the frozen RTL.
+* ``eco/held_lines.tcl`` adds 32 cells (a NAND3 and a NOR2 for each of the
+  16 lines) to release 1.3's final database and reroutes 117 nets. No
+  placed cell moves, and the tree, pins and outline stay.
+* ``signoff/prattle_mc_eco.toml`` signs the result off with the same
+  limits, a ``[frozen]`` table and two planted faults that restore the
+  frozen compare.
+* The interface, the integration notes and the specification were
+  corrected in seven places: IDLE after a core reset and how far it may
+  lag, the edge that takes an APB access, a stopped ``pclk``, a flush on an
+  idle slice, the ``cmd_ready`` budget, and the frozen floorplan and power
+  grid. The design already behaved as they now say.
+* ``views/`` holds the changed design's views; ``views/frozen/`` keeps
+  release 1.3's. The integration SDC names another reference register for
+  the port budgets, and the Liberty arcs moved by at most 0.05 ps.
+
+Checks of 1.4
+-------------
+
+* r22, ``make signoff`` from a clean clone of commit d99e264 with the
+  locked limits beside it: every stage database of the frozen layout and
+  of the ECO, and every view, equal to those of r20 and r21 and to the
+  committed views, byte for byte.
+* so26, the frozen layout's sign-off run in r22: SIGNOFF PASS, 30 checks
+  passed, rebuilt among them, the design review's faults 13 of 13.
+* so27, the ECO's sign-off run in r22: SIGNOFF PASS, 31 checks passed,
+  rebuilt and frozen among them (32 cells added, none moved or removed,
+  117 nets rerouted), both planted faults caught. Setup +14.2 ps at SS,
+  hold +7.6 ps at FF, both above the goals; port registers 33.9 ps from
+  the mean against 47.15 ps; clock-pin slew 36.2 ps at TT; power 49.7 mW;
+  IR drop 1.00%; mutants 93.3% and 95%; coverage 100% of lines and
+  branches; 0 router violations, drc and lvs passed; cell area 7,936.2
+  um2, 52,765 cells.
+* own22 and own23, the own checks of each: reset X 0 of 16,212 samples
+  unknown; scan shift 16 of 16 chains; floorplan and scan targets pass at
+  55.8% final; SLVT 0.4% of cells; 97.0% of flip-flops behind clock
+  gates; idle 14.2% and half load 57.6% of full-load power; mutant proofs
+  14 of 14 as expected on the frozen and on the patched RTL.
+* so28, ``signoff run --release`` of the ECO's configuration on r22:
+  SIGNOFF PASS, 32 checks passed, record among them (24 of 24).
+* r21, where the ECO was first made on r20's build: so25 and own21 gave
+  the same figures. The records *r21: ECO for failed lines that are being
+  filled or held* and *r22: release 1.4 built from a clean checkout* give
+  the details.
+
+Open in 1.4
+-----------
+
+* The clock tree's aims (insertion 363.1 ps against 320 ps, skew 105.1 ps
+  against 60 ps at SS).
+* Hold buffers: 2,761, against the aim of 1,500.
+* Three surviving mutants, each proved to change no port of its unit
+  under two stated assumptions (``scan_en`` at 0, and the APB request
+  changing at most once in ten ``core_clk`` cycles).
+* 8 of the rtl check's 28,129 compare points rest on random simulation.
+* The ECO's first directed case relies on shaped fabric latencies, and the
+  cycle in which a failed line is evictable but not yet dropped has no
+  directed case.
+* Repeatability was shown on three machines of one kind, at the pinned
+  thread count only.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 33fe365. Against release 1.2 the global-route stage
+buys hold with a 5 ps margin in place of 10 ps (run r19), since the larger
+margin's buffers bought no hold that lasted to the routed database. The
+hold buffers fall from 3,082 to 2,761 (2,441 after the tree, 246 at global
+routing, 74 in the repair stage), 0.5% under release 1.1's 2,776. The RTL,
+constraints and outline are unchanged.
+
+* r20, ``make signoff`` from a clean clone of 33fe365 with the locked
+  limits beside it, on a newly set-up machine of the same kind: every
+  stage database up to detailed routing equal to r19's, the repair and
+  final stages' reports equal to r19's, and every hand-off view equal to
+  the committed one byte for byte.
+* so22, its sign-off run: SIGNOFF PASS, 30 checks passed, rebuilt among
+  them. Setup +14.2 ps at SS, hold +6.1 ps at FF; cell area 7,932.2 um2,
+  52,733 cells; power 49.7 mW; IR drop 1.00%.
+* own20, its own checks: all pass, with r19's figures.
+* so23, ``signoff run --release`` on the same build and commit: SIGNOFF
+  PASS, 31 checks passed, record among them (24 of 24).
+
+The record *r20: main with the 5 ps global-route hold margin built from a
+clean checkout* gives the comparison.
 
 Release 1.2
 -----------

@@ -840,8 +840,9 @@ On the frozen outline this gives 14 VDD and 11 VSS bumps, as in the static
 analysis of run r18. Six VDD and two VSS bumps are centred over the bank
 block, and the pads of four more VSS bumps overlap its north and south
 edges. The M9 straps are pitched so that at least two straps of each rail
-cross every footprint. The drop is a planned figure until the static
-analysis of the routed design.
+cross every footprint. The static analysis of the routed design reads
+1.00% at worst in the sign-off command (run r21) and 0.72% and 0.76% in
+OpenROAD's solver (run r18).
 
 Power plan
 ----------
